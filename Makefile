@@ -12,6 +12,7 @@ all:
 	$(MAKE) lane-views
 	$(MAKE) top-route
 	$(MAKE) top-final
+	$(MAKE) top-pin-bridges
 	$(MAKE) handoff
 
 # Both levels to GDS, then sign-off of each and the project's own reports
@@ -122,7 +123,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-pin-bridges
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -145,6 +146,15 @@ top-route:
 # Routed, filled, extracted and streamed to GDS with the lanes' GDS
 top-final:
 	$(TOP_FLOW) finish
+
+# Wires that the router stopped short of a macro pin, extended to it, and
+# the GDS streamed again
+top-pin-bridges:
+	BRIDGE_ODB=$(TOP_RESULTS)/6_final.odb BRIDGE_OUT=$(TOP_RESULTS)/6_final.odb \
+	  BRIDGE_DEF=$(TOP_RESULTS)/6_final.def \
+	  openroad -python -no_init -threads 1 $(CURDIR)/flow/bsd_top/pin_bridges.py \
+	  > $(TOP_BUILD)/logs/6_pin_bridges.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_pin_bridges.log; exit 1; }
+	$(TOP_FLOW) do-gds
 
 # Feed points of the bumps on the top's M9 straps, for sign-off's IR drop
 top-bumps:

@@ -48,6 +48,7 @@ step layout lane_views make lane-views
 # ---- top ----------------------------------------------------------------
 step layout top_route make top-route
 step layout top_final make top-final
+step layout top_pin_bridges make top-pin-bridges
 step layout top_bumps make top-bumps
 
 # ---- sign-off -------------------------------------------------------------

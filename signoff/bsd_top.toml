@@ -2,7 +2,7 @@
 # bsd_top.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/bsd_top.limits.toml", "signoff/bsd_top.bumps.toml"]
+include = ["signoff/bsd_top.limits.toml", "signoff/bsd_top.bumps.toml", "signoff/bsd_top.crossings.toml"]
 design  = "design.json"
 
 # Eight lanes and eight SRAMs flat: every tool gets three times its time
@@ -81,3 +81,22 @@ name = "bsd_lane"
 lef  = "build/bsd_lane_views/bsd_lane.lef"
 gds  = "build/bsd_lane/results/6_final.gds"
 lib  = { slow = "build/bsd_lane_views/bsd_lane_slow.lib", typical = "build/bsd_lane_views/bsd_lane_typical.lib", fast = "build/bsd_lane_views/bsd_lane_fast.lib" }
+
+# ---- inserted logic -------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and scan-out drivers are added in the flow after synthesis"
+
+# Yosys maps the eight link buffers of the merge as a memory and packs four
+# 111-bit words into each entry, so the netlist's buffer[0] and buffer[1]
+# (444 bits each) carry other names than the RTL's eight words, and the
+# output register is matched against them. The five low bits of the slot's
+# width sum are constant and removed. equiv proves the final netlist against
+# the synthesised one.
+[[retimed]]
+registers = ["u_merge.buffer", "u_merge.out_report", "u_slot.width_sum_2"]
+reason = "synthesis packs the merge's link buffers four words to a memory entry and removes constant width-sum bits"
+

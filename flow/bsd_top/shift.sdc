@@ -152,6 +152,14 @@ set_false_path -hold -from [get_clocks clk_wide] -to [get_clocks clk_narrow]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_narrow] -to [get_clocks clk_wide] $crossing_bound
 set_false_path -hold -from [get_clocks clk_narrow] -to [get_clocks clk_wide]
 
+# clk_sel leaves the rate controller on the sample clock, which is tclk in
+# this mode, and reaches the first-stage flops of the top's mux on the raw
+# clocks. Those run on while the sample clock is stopped at the gates, so
+# the request is a crossing into each raw clock, as in the lanes. Bounded
+# to one clk_wide period.
+set_max_delay -ignore_clock_latency -from [get_clocks tclk] -to [get_clocks {clk_wide clk_narrow}] $crossing_bound
+set_false_path -hold -from [get_clocks tclk] -to [get_clocks {clk_wide clk_narrow}]
+
 # clk_ack on the top's mux output samples narrow_en in tclk. Bounded to one
 # clk_wide period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_narrow] -to [get_clocks tclk] $crossing_bound

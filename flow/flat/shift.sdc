@@ -167,6 +167,12 @@ set crossing_bound 888.889
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n rate_sel presetn}] $crossing_bound
 set_false_path -hold -from [get_ports {rst_n rate_sel presetn}]
 
+# rst_n gates rt_valid and presetn gates pready, so each falls at once when
+# its reset is asserted. These port-to-port paths carry the output budget
+# as well, so each gets one period of its receiving clock on top of it.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rt_valid] [expr {888.889 + 440}]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready] [expr {10000 + 5000}]
+
 # clk_sel leaves a register of the top's rate controller and is
 # synchronized into each raw clock inside every lane's mux. The top bounds
 # its part to the lane pin and the lane its part from the pin, each to one
@@ -187,6 +193,12 @@ set_false_path -hold -from [get_clocks clk_wide] -to [get_clocks clk_narrow]
 # clk_wide period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_narrow] -to [get_clocks clk_wide] $crossing_bound
 set_false_path -hold -from [get_clocks clk_narrow] -to [get_clocks clk_wide]
+
+# clk_sel leaves the top's rate controller on the sample clock, which is
+# tclk in this mode, and reaches the first-stage flops of every mux on the
+# raw clocks. Bounded to one clk_wide period.
+set_max_delay -ignore_clock_latency -from [get_clocks tclk] -to [get_clocks {clk_wide clk_narrow}] $crossing_bound
+set_false_path -hold -from [get_clocks tclk] -to [get_clocks {clk_wide clk_narrow}]
 
 # clk_ack on each mux output samples narrow_en in tclk. Bounded to one
 # clk_wide period.

@@ -173,6 +173,12 @@ set crossing_bound 888.889
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n rate_sel presetn}] $crossing_bound
 set_false_path -hold -from [get_ports {rst_n rate_sel presetn}]
 
+# rst_n gates rt_valid and presetn gates pready, so each falls at once when
+# its reset is asserted. These port-to-port paths carry the output budget
+# as well, so each gets one period of its receiving clock on top of it.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports rt_valid] [expr {888.889 + 440}]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready] [expr {10000 + 5000}]
+
 # clk_sel leaves a register of the top's rate controller and is
 # synchronized into each raw clock inside every lane's mux. The top bounds
 # its part to the lane pin and the lane its part from the pin, each to one

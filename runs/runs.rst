@@ -145,14 +145,23 @@ are not applicable before global routing.
      - 0 (router); 5 opens in sign-off
      - die 409.6 x 330.5
    * - top-r5
-     - SLVT tree, input buffers at pins, SRAM leaf buffers, both modes in the flow SDC
-     - GDS, no sign-off run
-     - -18.7 (flow, global route)
-     - -757
-     - +0.025 (flow)
+     - SLVT tree, input buffers at pins, SRAM leaf buffers, both modes in the flow SDC; five pins bridged after routing
+     - GDS, sign-off
+     - -5.7 (wide, sign-off); -18.7 (flow, global route)
+     - -11.0 (wide, sign-off); -757 (flow, global route)
+     - -27.0 (shift, SS)
      - 0
-     - 0 (router)
+     - 0
      - die 409.6 x 330.5
+   * - lane-r8
+     - lane-r7's placement, tree rooted behind the mux, SLVT clock cells (not in the flow)
+     - global route (stopped)
+     - +5.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - n/a
+     - as lane-r7
 
 2 Records
 =========
@@ -169,7 +178,10 @@ are not applicable before global routing.
 * ``lane-r7b.rst``: the probes' hold budget, the lane's passing sign-off run
   and the stopped ECO round.
 * ``top-g16.rst``: the top's detailed routes (top-g16 stopped, top-g16b).
-* ``top-r5.rst``: the top's clock-tree trials and top-r5.
+* ``top-r5.rst``: the top's clock-tree trials, top-r5, its pin bridges and
+  sign-off run.
+* ``lane-r8.rst``: the lane tree rooted behind the clock mux (stopped at
+  global route).
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -178,4 +190,4 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r7b, top-g16b); signoff writes it.
+``--record`` (lane-r7b, top-g16b, top-r5); signoff writes it.

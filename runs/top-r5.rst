@@ -58,3 +58,108 @@ wide mode only, as the lane's did before lane-r7.
   clk_wide, clk_narrow and tclk are physically exclusive, and the port
   budgets count against both functional clocks.
 * The trunks keep the default width with double spacing (see top-g16).
+
+4 Route and fixes on the routed database
+=========================================
+
+top-r5 ran from the tree through detailed routing at 8 threads. Global
+route had no overflow, and the flow's own figures there were -18.7 ps of
+setup (104 endpoints, TNS -757 ps) and +0.025 ps of hold after 361 hold
+buffers. Detailed routing took 74 minutes (15.4 GB) and ended with no
+violation.
+
+Sign-off then found the same fault as on top-g16b: five write-data nets of
+``u_table3``'s flipped SRAM (``u_sram_a``, orientation FN) open at the
+macro's pins. On each, the router's wire to the other SRAM of the pair
+starts one via beside the pin, 152 nm away (905 nm for ``wd_in[20]``), and
+never reaches it, although the router reported no violation::
+
+    u_table3/shadow_wdata\[22\]  NEW M4 ( 373980 169644 ) ( 381900 * 0 )
+    u_table3/shadow_wdata\[23\]  NEW M4 ( 373828 169932 0 ) ( 381900 * 0 )
+
+``flow/bsd_top/pin_bridges.py`` (``make top-pin-bridges``) looks for every
+macro pin whose net has no wire over it, extends the nearest wire end on the
+pin's layer and track to the pin's centre, as the neighbouring pins are
+reached, after checking that no other net's wire or strap lies within
+spacing of the new segment, and streams the GDS again. It stops on any
+macro pin that it cannot bridge. It bridged the five pins and found no
+other. Run with a spacing of 300 nm, it refused all five, naming the
+neighbour each would meet.
+
+A script that copied the lane's obstructions from the current lane
+abstract into the database was tried and dropped: the database keeps the
+old boxes beside the new ones, so sign-off's ``macros`` check saw both.
+The layout keeps the abstract it was floorplanned with (below).
+
+5 Sign-off
+==========
+
+``signoff run signoff/bsd_top.toml --record -j 8`` on top-r5 with the pin
+bridges, at commit ``a104ddb``, ended in SIGNOFF OPEN (not signed off): 25
+checks pass, and macros, ir, slack and electrical are open. drc took 77
+minutes of the run. The entries added since
+top-g16b's run (scan under ``[[inserted]]``, the merge buffers under
+``[[retimed]]``, the crossing entries, the shift-mode bound on ``clk_sel``)
+took equiv, rtl, crossings and the shift setup miss off the list, and the
+bridges took routing, parasitics and LVS off it.
+
+=============  ====================================  ====================================
+Check          top-g16b                              top-r5
+=============  ====================================  ====================================
+equiv          4,763 registers differ                pass
+rtl            4,099 registers differ                pass (16 points on random runs)
+crossings      12,576 unlisted                       pass
+routing, lvs   5 opens                               pass
+parasitics     5 nets partial                        pass
+clocks         slew 64.2 ps at TT                    pass
+slack          setup -75.5 ps, hold -244 ps          setup -5.7 ps, hold -27.0 ps
+ir             3.26% VDD, 2.77% VSS                  3.92% VDD, 3.07% VSS
+electrical     158 slew pins, 272 ports              165 slew pins, 272 ports
+macros         lane obstructions 36 nm apart         the same
+=============  ====================================  ====================================
+
+The remaining misses:
+
+* Setup -5.7 ps at the slow corner in wide mode, five endpoints from
+  ``u_merge/full`` to ``out_report``.
+* Hold at ``probe_valid[0]`` into ``u_lane0`` (-9.0 ps wide, -15.8 ps
+  narrow at the slow corner). The top's probe ports reach the lane pins
+  with no cell between, so the 15 ps minimum that the lane's constraints
+  take for the probes is not given by the top's route there, as lane-r7b
+  had assumed. The same ports fail ``electrical``'s port-buffer item.
+* Hold on scan shift paths between ``u_cfg`` and ``u_apb`` in shift mode
+  (-27.0 ps at the slow corner, 80 endpoints), and on SI paths inside
+  ``u_table3`` at the fast corner in wide mode (-6.3 ps, 31 endpoints).
+* Static drop of 3.92% on VDD at the strip's tree buffers (331.9, 152.0 um)
+  and 3.07% on VSS at an SRAM leaf buffer, against 2.25%. The SLVT tree
+  draws more there than top-g16b's LVT tree.
+* 165 pins over the slew limit at the slow corner, worst
+  ``u_cfg/_2214_/Y`` at 487 ps.
+* The lane abstract in the database starts its obstructions 36 nm higher
+  than the current lane-r7 abstract (1.057 against 1.021 um), since the
+  top was floorplanned with an earlier lane build. Pins and outline agree.
+
+6 Project reports on top-r5
+===========================
+
+======================================  ======================================  ============
+Report                                  Result                                  Verdict
+======================================  ======================================  ============
+``make scan-shift-top``                 55,907 of 55,907 scan flops on chains,  pass
+                                        3,358 shift cycles
+``make rate-switch-gl``                 20 switches and 6 overtaken pairs,      pass
+                                        worst 14.13 clk_narrow cycles, 270
+                                        reports checked, none lost
+``make vt-share``                       SLVT 24.05% of the block                pass
+``make channels``                       every plain channel within 12 um        pass
+``make clock-report``                   insertion 645.0 ps from the corner      fail
+                                        pins (wide, slow), skew 42.3 ps in a
+                                        lane, 128.8 ps across the block
+======================================  ======================================  ============
+
+The clock report above read the parasitics of an earlier sign-off run of
+top-r5, before the pin bridges, so five data nets carried partial
+parasitics (its annotation item fails for that reason). The lanes'
+registers set the insertion: lane-r7's tree takes 353 ps after the lane
+pins at the slow corner. The lane tree of lane-r8 is the fix, to be built
+with the next top run.

@@ -9,20 +9,18 @@ take. It is implemented in ASAP7 at 1.125 GHz as eight hardened probe lanes
 
 ![Routed top](runs/img/bsd_top_final.png)
 
-The picture is the routed top of run top-g16b (eight lanes in two rows, the
+The picture is the routed top of run top-r5 (eight lanes in two rows, the
 strip between them), from the flow's final report.
 
-**Status: first full pass done at both levels; RTL frozen; the top is not
-signed off.** The lane (lane-r7b) passes its full `signoff run`: SIGNOFF
-PASS, 27 checks. The top (top-g16b) is routed to GDS and its full sign-off
-run ends in SIGNOFF FAIL with 18 checks passed and 11 failed, each listed
-in `signoff/pending`. A second top run (top-r5), with a shorter clock tree
-and both functional modes in the flow's constraints, is routed with no
-marker and streamed, but not signed off. Figures come from the runs named
-below (records in `runs/`). lane-r7b and top-g16b were signed off at
-commit `1c6c144` with the design files of this commit; the top flow has
-since gained `pre_route.tcl` and `routed_fixes.tcl`, whose fixes were
-applied to top-g16b's database by that script.
+**Status: both levels routed to GDS; RTL frozen; the lane is signed off and
+the top is not.** The lane (lane-r7b) passes its full `signoff run`: SIGNOFF
+PASS, 27 checks. The top (top-r5, with five SRAM pins bridged after routing)
+ends its full sign-off run in SIGNOFF OPEN, not signed off: 25 checks pass
+and four are open (slack, ir, electrical, macros), each listed with its
+figure in `signoff/pending`.
+Figures come from the runs named below (records in `runs/`). lane-r7b was
+signed off at commit `1c6c144` and top-r5 at commit `a104ddb`, with the
+design files of this commit.
 
 ## Targets and results
 
@@ -32,20 +30,21 @@ The table compares the specification's targets with what has been measured.
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane-r7b |
 | Lane setup / hold, routed | >= 0 | +1.4 ps / +4.4 ps | lane-r7b sign-off |
-| Top sign-off | SIGNOFF PASS | FAIL: equiv, rtl, crossings, macros, routing, ir, lvs, parasitics, slack, clocks, electrical (open) | top-g16b |
-| Top setup, routed | >= 0 | -75.5 ps wide (rt_ready), -371.8 ps shift (open) | top-g16b sign-off |
-| Top hold, routed | >= 0 | -244 ps narrow on clk_ack (open; repaired in top-r5's flow) | top-g16b sign-off |
-| Top setup at global route | >= 0 | -18.7 ps (top-r5), -35.8 ps (top-g16) | flow |
-| Top IR drop from the bumps | <= 2.25% | 3.26% VDD, 2.77% VSS (open) | top-g16b sign-off |
-| Insertion delay from the corner pins | <= 600 ps | top registers 646 to 714 ps (g16), 538 to 591 ps (top-r5), lanes about 700 ps (open) | global route, slow corner |
-| Skew | 80 ps in a lane, 100 ps across | lane 42.3 ps; about 160 ps across the block (open) | hand-off clock report, top-r5 |
+| Top sign-off | SIGNOFF PASS | OPEN: 25 checks pass; slack, ir, electrical, macros open | top-r5 |
+| Top setup, routed | >= 0 | -5.7 ps wide, 5 endpoints (open) | top-r5 sign-off |
+| Top hold, routed | >= 0 | -15.8 ps at a lane probe pin, -27.0 ps on shift paths (open) | top-r5 sign-off |
+| Top IR drop from the bumps | <= 2.25% | 3.92% VDD, 3.07% VSS (open) | top-r5 sign-off |
+| Insertion delay from the corner pins | <= 600 ps | 645.0 ps, set by the lanes (open) | `make clock-report`, top-r5 |
+| Skew | 80 ps in a lane, 100 ps across | 42.3 ps in a lane, 128.8 ps across (open) | `make clock-report`, top-r5 |
 | Lane size | 26,000 cells planned | 40,022 cells at NUM_HYP = 2 (open) | lane-r7b sign-off |
-| Top size (own logic) | 18,000 cells planned | 29,026 cells (open) | top-g16b sign-off |
-| SLVT share | <= 35% | 23.2% lane, 32.2% top | lane-r7, top-g16 |
+| Top size (own logic) | 18,000 cells planned | 29,026 cells (open) | top-r5 sign-off |
+| SLVT share | <= 35% | 24.05% of the block | `make vt-share`, top-r5 |
+| Channels | <= 12 um | pass | `make channels`, top-r5 |
 | Throughput, latency, rate switch (RTL) | as specified | 2 samples per cycle, 10 cycles, 13.1 clk_narrow cycles | benches |
+| Rate switch, full netlist | 16 clk_narrow cycles | 14.13 cycles, 270 reports, none lost | `make rate-switch-gl`, top-r5 |
+| Scan shift, routed top | every chain | 55,907 flops on 18 chains, pass | `make scan-shift-top`, top-r5 |
 | Mutants | 26 of 30, 14 of 20 | lane passes; top 28 of 30, 15 of 20 | sign-off |
 | Coverage | 90% lines and branches | passes at both levels | sign-off |
-| Scan shift, reset, netlist rate switch, flat timing | as specified | run on the lane and the earlier top netlists; not run on the routed top (open) | `make scan-shift-*`, `reset-xsim`, `rate-switch-gl`, `flat-sta` |
 
 ## What is closed and what is open
 
@@ -53,23 +52,28 @@ Closed at this commit:
 
 - RTL freeze (plan 3.5, with the outline: lane 89.37 x 126.90 um, die 409.6
   x 330.5 um). Coverage runs in CI.
-- The lane, signed off (SIGNOFF PASS). The probes' hold budget is split
-  with the top: the lane takes a 15 ps minimum that the top's route gives
-  and the top's timing checks at the lane pins.
+- The lane, signed off (SIGNOFF PASS).
 - Both levels routed to GDS. Hand-off views (`make handoff`) written for
-  the lane; `make signoff` and `make` (through the hand-off) defined.
+  both levels; `make signoff` and `make` (through the hand-off) defined.
+- At the top: equivalence with synthesis and with the RTL, crossings, LVS,
+  routing, parasitics, clocks and timing constraints pass in sign-off. The
+  scan shift through every chain and the full-netlist rate switch pass on
+  the routed netlists.
 
 Open (figures in `signoff/pending` and `runs/`):
 
-- The top's sign-off: the eleven failing checks above. The equivalence and
-  RTL misses, the five opens at one SRAM's pins, the shift-mode setup path
-  and the LVS item were not traced.
-- Clock insertion and skew. top-r5 brings the top's registers under 600 ps
-  at global route; a lane tree trial (SLVT clock cells, the raw clocks kept
-  off the tree) brought the lane to about 230 ps after its pins at the tree
-  stage, not yet in the flow because the top must be built again with it.
-- Not run on a routed top: flat timing, the top's scan shift, the
-  full-netlist rate-switch run, the top's hand-off.
+- The top's sign-off: setup -5.7 ps; hold at the probe ports, which meet
+  the lane pins with no buffer (also the port-buffer item of `electrical`),
+  and on scan shift paths; the static drop in the strip; 165 slew pins; the
+  lane abstract in the top's database is from an earlier lane build.
+- Clock insertion (645 ps) and skew across the block (128.8 ps). A lane
+  tree rooted behind the clock mux (lane-r8, `runs/patches/`) took the
+  lane's tree from 375 to 244 ps at the tree stage. It is not in the flow,
+  because the top must be built again with it.
+- Flat timing of all levels (`make flat-sta`): see `runs/top-r5.rst`.
+- Sizes: 40,022 cells per lane and 29,026 at the top against 26,000 and
+  18,000 planned; the locked cell limits misstate the plan (row
+  `limit_cells`).
 - An ECO round on the routed lane did not converge and is not in the flow
   (runs/lane-r7b.rst).
 - Review findings DR4 to DR8, RV1, RV3 to RV7, RV9 and RV11 are open.
@@ -92,6 +96,7 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 | `make top-bumps` | bump feed points for the top's IR drop (`signoff/bsd_top.bumps.toml`, generated) |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane through each stage to GDS |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
+| `make top-pin-bridges` | extends wires that stop short of a macro pin on the routed top, and streams its GDS again |
 | `make lane-views` | the lane's abstract and per-corner timing views for the top |
 | `make check-floorplan` | holds the placed lane to its floorplan and scan targets |
 | `make mode-timing LEVEL=... ODB=... SDC=...` | slack of a database in one mode's constraints |

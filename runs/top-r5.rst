@@ -163,3 +163,48 @@ parasitics (its annotation item fails for that reason). The lanes'
 registers set the insertion: lane-r7's tree takes 353 ps after the lane
 pins at the slow corner. The lane tree of lane-r8 is the fix, to be built
 with the next top run.
+
+7 Flat timing
+=============
+
+``make flat-sta`` read top-r5's netlist and sign-off parasitics with the
+lane-r7 netlist and parasitics in every lane instance, in one sta session
+per mode and corner. The table gives the worst slack in ps and the number
+of failing endpoints.
+
+=========  ===========  ==================  ==================
+Mode       Corner       Setup               Hold
+=========  ===========  ==================  ==================
+wide       slow         -15.4 (27)          -17.2 (1)
+wide       typical      +74.2               -12.3 (1)
+wide       fast         +110.9              -9.4 (29)
+narrow     slow         -15.4 (22)          -24.0 (2)
+narrow     typical      +149.0              -20.1 (2)
+narrow     fast         +232.9              -17.4 (30)
+shift      slow         -15.4 (22)          -26.9 (80)
+shift      typical      +149.0              -17.8 (64)
+shift      fast         +232.9              -13.9 (103)
+=========  ===========  ==================  ==================
+
+The setup misses are the asynchronous bound on ``rst_n``: from the port
+through a lane's link gating to ``u_packer/rpt_data`` inside the lane it
+takes one clk_wide period plus 15.4 ps. Sign-off at the top sees only the
+lane's view of that path and passes it. The hold misses in the functional
+modes are ``probe_valid[0]`` into ``u_lane0``'s probe register, as in
+sign-off but 8 ps worse flat, and in shift the SI paths between ``u_cfg``
+and ``u_apb``. The first run of the flat script read -4,249 ps on
+``presetn`` to ``pready``, because the flat constraints lacked the top's
+port-to-port reset bounds; they were added (commit ``06c2861``) before the
+run above.
+
+8 Not run or not checked
+========================
+
+* The top's hand-off (``make handoff-top``) was written from top-r5 with
+  sign-off's netlist and typical-corner SPEF, because the flow's own netlist
+  and SPEF are older than the bridged database. Its clock report fails on
+  insertion, as the project's report does.
+* No ECO was made for the remaining setup and hold misses: the probe ports
+  need buffers in the channels beside the lanes, which a metal-only change
+  cannot give, and the five setup endpoints were left for the next run.
+* The four-state reset simulation covers the lane netlist only.

@@ -43,6 +43,7 @@ The table compares the specification's targets with what has been measured.
 | Throughput, latency, rate switch (RTL) | as specified | 2 samples per cycle, 10 cycles, 13.1 clk_narrow cycles | benches |
 | Rate switch, full netlist | 16 clk_narrow cycles | 14.13 cycles, 270 reports, none lost | `make rate-switch-gl`, top-r5 |
 | Scan shift, routed top | every chain | 55,907 flops on 18 chains, pass | `make scan-shift-top`, top-r5 |
+| Flat timing, all levels | >= 0 in every mode and corner | setup -15.4 ps, hold -26.9 ps (open) | `make flat-sta`, top-r5 with lane-r7 |
 | Mutants | 26 of 30, 14 of 20 | lane passes; top 28 of 30, 15 of 20 | sign-off |
 | Coverage | 90% lines and branches | passes at both levels | sign-off |
 
@@ -70,7 +71,9 @@ Open (figures in `signoff/pending` and `runs/`):
   tree rooted behind the clock mux (lane-r8, `runs/patches/`) took the
   lane's tree from 375 to 244 ps at the tree stage. It is not in the flow,
   because the top must be built again with it.
-- Flat timing of all levels (`make flat-sta`): see `runs/top-r5.rst`.
+- Flat timing of all levels (`make flat-sta`) fails 9 of 66 limits: setup
+  -15.4 ps on the rst_n bound into the lanes, hold down to -26.9 ps at the
+  probe port and on shift paths (`runs/top-r5.rst`, section 7).
 - Sizes: 40,022 cells per lane and 29,026 at the top against 26,000 and
   18,000 planned; the locked cell limits misstate the plan (row
   `limit_cells`).

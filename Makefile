@@ -147,13 +147,14 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish
 
-# Wires that the router stopped short of a macro pin, extended to it, and
-# the GDS streamed again
+# Wires that the router stopped short of a macro pin, extended to it; the
+# netlist, SPEF and GDS are then written again from the database
 top-pin-bridges:
 	BRIDGE_ODB=$(TOP_RESULTS)/6_final.odb BRIDGE_OUT=$(TOP_RESULTS)/6_final.odb \
 	  BRIDGE_DEF=$(TOP_RESULTS)/6_final.def \
 	  openroad -python -no_init -threads 1 $(CURDIR)/flow/bsd_top/pin_bridges.py \
 	  > $(TOP_BUILD)/logs/6_pin_bridges.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_pin_bridges.log; exit 1; }
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bsd_top/bridge_views.tcl RUN_LOG_NAME_STEM=6_bridge_views
 	$(TOP_FLOW) do-gds
 
 # Feed points of the bumps on the top's M9 straps, for sign-off's IR drop

@@ -152,16 +152,17 @@ Report                                  Result                                  
                                         reports checked, none lost
 ``make vt-share``                       SLVT 24.05% of the block                pass
 ``make channels``                       every plain channel within 12 um        pass
-``make clock-report``                   insertion 645.0 ps from the corner      fail
-                                        pins (wide, slow), skew 42.3 ps in a
-                                        lane, 128.8 ps across the block
+``make clock-report``                   insertion 645.0 ps (wide) and 641.8 ps  fail
+                                        (narrow) from the corner pins at the
+                                        slow corner; skew 42.3 ps in a lane,
+                                        128.8 ps across the block; 44 of 48
+                                        limits pass
 ======================================  ======================================  ============
 
-The clock report above read the parasitics of an earlier sign-off run of
-top-r5, before the pin bridges, so five data nets carried partial
-parasitics (its annotation item fails for that reason). The lanes'
-registers set the insertion: lane-r7's tree takes 353 ps after the lane
-pins at the slow corner. The lane tree of lane-r8 is the fix, to be built
+The clock report read the sign-off parasitics of the bridged database. At
+the typical corner the block reads 500 ps and 91.9 ps, at the fast corner
+418 ps and 69.9 ps. The lanes' registers set the insertion: lane-r7's tree
+takes 353 ps after the lane pins at the slow corner. The lane tree of lane-r8 is the fix, to be built
 with the next top run.
 
 7 Flat timing
@@ -200,10 +201,12 @@ run above.
 8 Not run or not checked
 ========================
 
-* The top's hand-off (``make handoff-top``) was written from top-r5 with
-  sign-off's netlist and typical-corner SPEF, because the flow's own netlist
-  and SPEF are older than the bridged database. Its clock report fails on
-  insertion, as the project's report does.
+* The pin-bridge stage first left the flow's netlist and SPEF older than
+  the bridged database, which the hand-off refuses. It now writes both
+  again (``flow/bsd_top/bridge_views.tcl``: the netlist came out identical,
+  the SPEF differs in the five bridged nets), and the top's hand-off was
+  built from them. Its clock report fails on insertion, as the project's
+  report does.
 * No ECO was made for the remaining setup and hold misses: the probe ports
   need buffers in the channels beside the lanes, which a metal-only change
   cannot give, and the five setup endpoints were left for the next run.

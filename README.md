@@ -34,7 +34,7 @@ The table compares the specification's targets with what has been measured.
 | Top setup, routed | >= 0 | -5.7 ps wide, 5 endpoints (open) | top-r5 sign-off |
 | Top hold, routed | >= 0 | -15.8 ps at a lane probe pin, -27.0 ps on shift paths (open) | top-r5 sign-off |
 | Top IR drop from the bumps | <= 2.25% | 3.92% VDD, 3.07% VSS (open) | top-r5 sign-off |
-| Insertion delay from the corner pins | <= 600 ps | 645.0 ps, set by the lanes (open) | `make clock-report`, top-r5 |
+| Insertion delay from the corner pins | <= 600 ps | 645.0 ps wide, 641.8 ps narrow at the slow corner, set by the lanes (open) | `make clock-report`, top-r5 |
 | Skew | 80 ps in a lane, 100 ps across | 42.3 ps in a lane, 128.8 ps across (open) | `make clock-report`, top-r5 |
 | Lane size | 26,000 cells planned | 40,022 cells at NUM_HYP = 2 (open) | lane-r7b sign-off |
 | Top size (own logic) | 18,000 cells planned | 29,026 cells (open) | top-r5 sign-off |
@@ -99,7 +99,7 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 | `make top-bumps` | bump feed points for the top's IR drop (`signoff/bsd_top.bumps.toml`, generated) |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane through each stage to GDS |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
-| `make top-pin-bridges` | extends wires that stop short of a macro pin on the routed top, and streams its GDS again |
+| `make top-pin-bridges` | extends wires that stop short of a macro pin on the routed top, then writes its netlist, SPEF and GDS again |
 | `make lane-views` | the lane's abstract and per-corner timing views for the top |
 | `make check-floorplan` | holds the placed lane to its floorplan and scan targets |
 | `make mode-timing LEVEL=... ODB=... SDC=...` | slack of a database in one mode's constraints |

@@ -208,3 +208,48 @@ The findings RV1 to RV11 were raised against the specification once it had repla
      - none yet: to take the step from the top mux's running selection and state the residual gap
      - top bench ``rate_switch``
      - open
+
+5 Findings on the clock-tree Vt change
+======================================
+
+The change of plan section 3.3 (SLVT clock cells in both levels, and the
+lane's tree rooted at the mux output and the gated probe clocks) was
+reviewed against the requirements and the changed plan, and the findings
+VT1 to VT4 are listed below. The reviewer found no fault in hold at the mux
+gates, pulse width, the clock-gating checks, the clk_sel synchronizers, scan
+shift on tclk or the SLVT share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - VT1
+     - The plan's budget puts the retune registers at most 340 ps and every register at most 440 ps after the corner pins, but the trunks alone take about 286 to 336 ps and the lane tree about 244 ps more, so the block's skew and the retune port cannot both meet the plan
+     - high
+     - none yet: the budget of plan 3.3 is to be restated from the measured arrivals (top-r5 registers 538 to 591 ps at global route)
+     - project clock report (insertion and skew); sign-off ``slack`` on ``rt_cmd`` in ``wide``
+     - open
+   * - VT2
+     - ``clk_ack`` is clocked behind the lane tree (about 244 ps) from ``narrow_en``, which is clocked on the raw ``clk_narrow`` at the pin, so in narrow mode the path needs about 250 ps of hold delay, and without it ``clk_ack`` would change on the last old edge
+     - medium
+     - hold repair on that path; the flop is not moved
+     - lane sign-off ``slack`` (hold, narrow, both corners); full-netlist rate switch (zero delay, so it does not see the edge on which ``clk_ack`` changes)
+     - open
+   * - VT3
+     - With the lanes' registers later than the top's, top-to-lane paths (``time_now``, ``cfg_*``, ``rpt_ready``, scan chains 0 to 15) and the probe inputs need more hold delay at the slow corner than at the fast one
+     - medium
+     - hold repair at the top, with probe buffers in the strip at the lane pins
+     - top sign-off ``slack`` (hold, every mode and corner); flat timing
+     - open
+   * - VT4
+     - Plan 4.3 gave each probe one clock gate, where the lane has two (delay line and history), and the skew between the gated roots and the mux root was not reported
+     - low
+     - plan 4.3 corrected; the lane's skew is reported over every root
+     - project clock report of the lane
+     - open

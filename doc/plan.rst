@@ -275,7 +275,10 @@ clock mux sit at the centre of the strip. The SRAMs stand in four facing pairs
 strip, near the APB block at the east edge. The retune port registers sit near
 the south-east corner. The lane outline is derived from trial synthesis at 52%
 utilization and recorded in the run records. Probe buses rise from the south
-edge over the south row on M7 and enter the lanes from the strip.
+edge over the south row on M7 and enter the lanes from the strip. Each probe
+port is buffered in the strip next to its lane pin, since no cell can stand
+under the bus over the south row, and hold delay for the probe inputs is
+added behind that buffer.
 
 3.3 Clock distribution
 ----------------------
@@ -295,14 +298,30 @@ about 250 ps from the corner pins to a lane's clock pin and 190 ps through the
 lane's mux and tree, well inside the 600 ps insertion limit, with the top's
 own registers between 340 and 440 ps.
 
+The clock buffers of both levels are SLVT, and so are the cells of the nine
+muxes and the gates behind them. This departs from the Vt plan, which gives
+clock buffers the flops' LVT, because the trunks alone take about 336 ps at
+the slow corner and an LVT lane tree of about 375 ps put the lanes'
+registers near 700 ps from the corner pins. SLVT takes about 15% off each
+stage. In the lane the tree is rooted at the mux output and at the four
+gated probe clocks, so that the raw clocks carry no buffers ahead of the
+mux gates and the sequencer flops are not balanced to the sample domain,
+which they meet only through synchronizers. With both changes the lane's
+tree came to 244 ps after its pins at the tree step (run lane-r8). The clock
+cells are under 2% of each level's cells and count into the 35% SLVT share.
+
 3.4 Power
 ---------
 
 Lanes have M1 and M2 rails and M5 and M6 straps, with pins on the horizontal
 M6 straps. The top joins them through vertical M7 straps over every lane, which
 cross every M6 strap of both rows and the M8 straps above. The top has an M8
-and M9 mesh over the whole die. Static IR drop is judged from feed points on
-M9 at a 50 um pitch per rail, with 3 mW per SRAM. The 3% limit is shared out as
+and M9 mesh over the whole die. Static IR drop is judged from bumps on
+M9 at a 50 um pitch per rail, with 3 mW per SRAM. Each bump lands on a 16 um
+square pad, which feeds its net's M9 straps under it along the pad's length.
+In the strip and the channels the M5 straps stand 2.7 um apart per rail,
+because the 18 nm rails between straps carry most of the drop at the strip's
+clock buffers. The 3% limit is shared out as
 0.75% inside a lane and 2.25% from the bumps to the lanes' pins and the top's
 cells.
 
@@ -414,9 +433,10 @@ the delay line, so stale or unknown history is never used. It reports no hit
 before the 512th product, so that the floor has settled over more than five
 time constants (64 products each) first.
 
-The history and the delay line of each probe are clocked through one clock
-gate (``bsd_clk_gate``) whose enable is the valid bit of the stage that feeds
-them. No other register has an enable gate.
+The delay line and the history of each probe are clocked through a clock
+gate (``bsd_clk_gate``) each, enabled by the valid bit of the stage that
+feeds them (``sample_valid`` and ``prod_valid``). No other register has an
+enable gate.
 
 4.4 Peak picker
 ---------------

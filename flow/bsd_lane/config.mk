@@ -93,9 +93,14 @@ export SLVT_CAP_PERCENT = 35
 # ============================================================================
 
 # The tree is sized for M5 wires and built from large buffers, because
-# its insertion delay counts into the block's 600 ps from the corner.
-export PRE_CTS_TCL  = $(COMMON_DIR)/cts_wire.tcl
-export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# its insertion delay counts into the block's 600 ps from the corner. The
+# hook roots the trees behind the clock mux and its gates.
+# The top's trunks take about 336 ps of the 600, so the lane's own tree must
+# stay near 220 ps. Its buffers are SLVT, against the LVT of the Vt plan,
+# because SLVT takes about 15% off each stage. The hook gives the mux's cells
+# and the gates behind it the same Vt.
+export PRE_CTS_TCL  = $(LANE_DIR)/cts.tcl
+export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 24
 
 # Repair waits until the SDC is read again against the built tree.

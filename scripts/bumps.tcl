@@ -4,10 +4,14 @@
 
 # Each rail is fed at a 50 um pitch in both directions, VDD and VSS
 # interleaved by half a pitch in x, as the specification places the bumps.
-# A feed point lands on the centre line of the nearest M9 strap of its
-# net. Writes the [power] sources of the top's sign-off configuration.
+# A bump lands on a 16 um square pad over the M9 mesh. Its net's straps under
+# the pad are fed along their centre lines, one point for every strap width,
+# because a single point on a 1.6 um strap reads the strap's spreading
+# resistance as drop. Writes the [power] sources of the top's sign-off
+# configuration.
 
 set pitch  50.0
+set pad    16.0
 set output $::env(BUMPS_TOML)
 
 read_db $::env(BUMPS_ODB)
@@ -17,7 +21,7 @@ set die   [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 
-# M9 straps of a net as {x_centre y_low y_high}
+# M9 straps of a net as {x_centre y_low y_high width}
 proc straps_of {block net_name dbu} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -30,7 +34,8 @@ proc straps_of {block net_name dbu} {
       lappend straps [list \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box yMax]) / $dbu}]]
+        [expr {double([$box yMax]) / $dbu}] \
+        [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
     }
   }
   if {![llength $straps]} {
@@ -51,26 +56,31 @@ set lines [list \
 foreach net {VDD VSS} offset {0.25 0.75} {
   set straps [straps_of $block $net $dbu]
   set points {}
+  set bumps 0
   for {set y [expr {$pitch / 4}]} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
     for {set x [expr {$offset * $pitch}]} {$x < $die_x1} {set x [expr {$x + $pitch}]} {
-      set best {}
+      set fed 0
       foreach strap $straps {
-        lassign $strap centre low high
-        if {$y < $low || $y > $high} continue
-        set distance [expr {abs($centre - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $centre]
+        lassign $strap centre low high width
+        if {abs($centre - $x) > ($pad - $width) / 2} continue
+        set y0 [expr {max($y - ($pad - $width) / 2, $low + $width / 2)}]
+        set y1 [expr {min($y + ($pad - $width) / 2, $high - $width / 2)}]
+        for {set point $y0} {$point <= $y1 + 1e-6} {set point [expr {$point + $width}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $centre $point]
+          incr fed
         }
       }
-      if {$best eq ""} continue
-      lappend points [format {["M9", %.3f, %.3f]} [lindex $best 1] $y]
+      if {!$fed} {
+        error "bump of $net at ($x, $y) has no whole strap under its pad"
+      }
+      incr bumps
     }
   }
-  if {![llength $points]} {
-    error "no feed point found on $net"
+  if {!$bumps} {
+    error "no bump found on $net"
   }
   lappend lines "sources.$net = \[\n  [join $points ",\n  "]\n\]"
-  puts "$net: [llength $points] feed points"
+  puts "$net: $bumps bumps, [llength $points] feed points"
 }
 
 set file [open $output w]

@@ -107,7 +107,7 @@ export PLACE_DENSITY = 0.55
 # repair_design sizes those nets afterwards.
 export GPL_TIMING_DRIVEN = 0
 
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export SCAN_CHAINS           = 16 17
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
@@ -131,8 +131,13 @@ export PRE_CTS_TCL = $(TOP_DIR)/cts.tcl
 export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_BUF_DISTANCE = 100
 
-# Repair waits until the SDC is read again against the built tree.
+# Repair waits until the SDC is read again against the built tree. The
+# margins cover the shift paths and slews that routing moved past sign-off's
+# bars in top-r5 (hold -27 ps on scan paths, slew 487 ps at the slow corner).
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 25
+export SLEW_MARGIN            = 20
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export PROJECT_SDC            = $(TOP_DIR)/flow.sdc
 
@@ -160,5 +165,5 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
 # Run
 # ============================================================================
 
-export NUM_CORES           = 4
+export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1

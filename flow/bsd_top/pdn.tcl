@@ -23,8 +23,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Strip and channel straps, which pdngen leaves out over the lanes
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+# Strip and channel straps, which pdngen leaves out over the lanes. The M5
+# straps stand 2.7 um apart, because the 18 nm rails between them carried
+# most of the drop at the strip's clock buffers (top-r5).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps run the full height of the core. Over the lanes they cross every

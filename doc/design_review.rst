@@ -253,3 +253,55 @@ shift on tclk or the SLVT share.
      - plan 4.3 corrected; the lane's skew is reported over every root
      - project clock report of the lane
      - open
+
+6 Findings on the probe buffers and the power plan
+==================================================
+
+The changes of plan sections 3.2 (probe ports buffered in the strip at the
+lane pins) and 3.4 (bumps fed over a 16 um pad, M5 straps at 2.7 um in the
+strip) were reviewed against the requirements and the changed plan, and the
+findings PW1 to PW5 are listed below. The reviewer found no fault in setup
+of the probe paths, the M7 wire delay, placement room for the buffers and
+their hold cells, M7 tracks over the south row, or the split of the drop
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PW1
+     - With the lanes' registers near 530 ps or later at the slow corner, the probe paths (400 ps input delay) need well over 100 ps of hold delay each, which plan 3.2 does not size
+     - high
+     - hold repair behind the probe buffers sizes it; the latencies of plan 3.3 are to be restated from the runs (as VT1)
+     - top sign-off ``slack`` (hold at the slow corner); flat timing
+     - open
+   * - PW2
+     - The lane's constraints give the probes a 15 ps minimum input delay, so the lane's own timing does not show the hold delay that the top must add
+     - medium
+     - none: the top times the lane pins against the lane's timing view, and the hold delay is added only at the top
+     - top sign-off ``slack``; flat timing of all levels
+     - open
+   * - PW3
+     - The pad model treats the bump as ideal metal over 16 um of its net's straps, but the kit has no layer above M9, so a pad drawn on M9 would cut the other net's straps, and the model can flatter the drop
+     - medium
+     - none yet: the drop is to be reported with both the pad model and single points on the same database, and the pad's layer stated for chip integration
+     - sign-off ``ir`` with both source sets on the routed top
+     - open
+   * - PW4
+     - A lane clock root on an 18 nm rail segment midway between straps can spend the lane's 0.75% share alone
+     - medium
+     - none beyond the lane's own check
+     - lane sign-off ``ir`` (limit 0.75%)
+     - open
+   * - PW5
+     - Denser M5 straps and their via stacks take about 13% of M5 and 11% of M3 tracks in the strip, and can block lane pins
+     - low
+     - none unless global route overflows or pin access fails
+     - top global-route overflow; detailed-route violations
+     - open

@@ -9,6 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 all:
 	$(MAKE) lane-route
 	$(MAKE) lane-final
+	$(MAKE) lane-clock-port-eco
 	$(MAKE) lane-views
 	$(MAKE) top-route
 	$(MAKE) top-final
@@ -40,7 +41,7 @@ LANE_FLOW = $(MAKE) -C $(FLOW_HOME) \
   OBJECTS_DIR=$(LANE_BUILD)/objects \
   DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final ci-lane-gpl check-floorplan
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-clock-port-eco ci-lane-gpl check-floorplan
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -63,6 +64,12 @@ lane-route:
 # Routed, filled, extracted and streamed to GDS
 lane-final:
 	$(LANE_FLOW) finish
+
+# Buffers between the raw clock pins and the mux sequencers, on the routed
+# and filled database, which is then extracted and streamed again
+lane-clock-port-eco:
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/bsd_lane/clock_port_eco.tcl RUN_LOG_NAME_STEM=6_0_clock_port_eco
+	$(LANE_FLOW) do-6_report do-gds
 
 # Through global placement, then the constraint and supply checks on it
 ci-lane-gpl:

@@ -43,6 +43,7 @@ step() {
 # ---- lane ---------------------------------------------------------------
 step layout lane_route make lane-route
 step layout lane_final make lane-final
+step layout lane_clock_port_eco make lane-clock-port-eco
 step layout lane_views make lane-views
 
 # ---- top ----------------------------------------------------------------

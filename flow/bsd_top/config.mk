@@ -136,7 +136,7 @@ export CTS_BUF_DISTANCE = 100
 # bars in top-r5 (hold -27 ps on scan paths, slew 487 ps at the slow corner).
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 20
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export PROJECT_SDC            = $(TOP_DIR)/flow.sdc

@@ -5,14 +5,14 @@
 # A probe net runs from its port over the south row on M7, where no cell can
 # stand, to its lane's pin at the strip. Its buffer therefore goes at the far
 # end, in the strip next to the lane pin, and the wire from the port stays
-# untouched. The buffer is kept from removal, and the net behind it is left
-# free for hold repair.
+# untouched, which also keeps the buffer from removal. The buffer can be
+# resized, and the net behind it is left free for hold repair.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 if {$master eq "NULL"} {
-  error "no BUFx2_ASAP7_75t_R master"
+  error "no BUFx4f_ASAP7_75t_L master"
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -64,9 +64,4 @@ if {[llength $buffers] != 272} {
 }
 puts "Probe buffers: [llength $buffers] at the lanes' pins"
 
-# The supply pins are joined first, since global_connect skips cells that
-# are marked do-not-touch.
 global_connect
-foreach buffer $buffers {
-  $buffer setDoNotTouch 1
-}

@@ -6,12 +6,10 @@
 Run lane-r8: lane tree rooted behind the clock mux
 ===============================================
 
-lane-r8 takes lane-r7's placement through the clock tree and global route
-with a new tree hook. It was stopped at global route on purpose, because
-a lane with a shorter tree changes the clock arrival that the top was
-balanced against, and the top could not be rebuilt with it in the same
-session. The hook is kept as a patch (``patches/lane_cts_hook.diff``) and
-is not part of the flow.
+lane-r8 takes lane-r7's placement through a new clock tree hook, detailed
+routing and a scripted clock-port stage to GDS, and is the lane that the
+flow now builds. The hook (``flow/bsd_lane/cts.tcl``) joined the flow with
+it, and the top was built again against its views (run top-r6).
 
 1 Cause
 =======
@@ -45,15 +43,16 @@ estimate:
 2 Fix
 =====
 
-A tree hook (``flow/bsd_lane/cts.tcl`` in the patch) passes only the mux
+A tree hook (``flow/bsd_lane/cts.tcl``) passes only the mux
 output net and the four gated probe nets to the builder as roots, so the
 raw clocks get no buffers and no delay buffers are added. After the
 builder returns, each probe gate is hung back on the register-tree net
 whose depth matches its own, and moved next to that net's driver. The mux
 gates, the OR, the probe gates and the tree buffers are SLVT. The SLVT
-tree departs from the Vt plan (LVT for flops and clock buffers, plan
-section 3), which must record it before the hook joins the flow. The
-SLVT share before the cap came to 24.3% of cells against 23.2%.
+tree departs from the Vt plan (LVT for flops and clock buffers), which plan
+section 3.3 now records; the review of that change is in the design review
+(findings VT1 to VT4). The SLVT share before the cap came to 24.3% of cells
+against 23.2%.
 
 3 Results
 =========
@@ -79,13 +78,59 @@ The hook's figures at the tree step and global route equal those of its
 last trial to the digit (setup +5.839 ps, hold +10.003 ps, 167 hold
 buffers at global route), so the step repeats at 8 threads.
 
-4 Not run
+4 Route and clock-port stage
+============================
+
+Detailed routing took 42 minutes at 8 threads and ended with no violation
+(1,353, 826, 27 and 0 after its four passes). Sign-off's first pass on
+the routed lane failed ``electrical`` on two items only: ``clk_wide`` and
+``clk_narrow`` met the mux sequencer flops with no buffer between, since the
+hook had taken the raw clocks' buffers away (``tclk`` meets only its mux
+gate, which the check accepts).
+
+A scripted stage on the routed and filled database (``make
+lane-clock-port-eco``, ``flow/bsd_lane/clock_port_eco.tcl``) now puts one
+BUFx4f between each of the two pins and its three sequencer flops, leaves
+the mux gates on the pins, legalizes only the new cells, routes the changed
+nets incrementally and fills again. Its router passes ended with no
+violation (43, 37, 37, 0).
+
+Its first version also moved the mux gates behind the new buffer, because a
+clock gate is sequential to the database. The lane's timing views then gave
+every output 23 ps more clock-to-output at the slow corner than before the
+stage. The stage now keeps the gates on the pin and stops if anything but
+the buffer and a gate remains there. Against the views written before the
+stage, the views after it differ only on the arcs to the sequencer flops
+(``clk_sel`` and ``rst_n``, 17 ps later at the slow corner); every other
+arc is within 1.2 ps, and the abstract is unchanged, so the top built from
+the earlier views keeps the current abstract.
+
+5 Sign-off
+==========
+
+The full ``signoff run --record`` on the lane after the clock-port stage
+(build of this record's commit, 8 threads for the flow, ``-j 3`` for
+sign-off) ended in SIGNOFF PASS with 27 checks passed, as lane-r7b did. It
+replaces lane-r7b as the lane the top is signed off against.
+
+=====================  ==================  ==================
+Figure                 lane-r7b            lane-r8
+=====================  ==================  ==================
+Setup WNS (SS)         +1.4 ps             +1.3 ps
+Hold WNS (SS)          +4.4 ps             +6.2 ps
+Static drop (VDD)      not read            0.36% (limit 0.75%)
+Power                  not read            22.7 mW
+Cells (synthesis)      40,022              40,022
+=====================  ==================  ==================
+
+The worst setup path is ``rpt_ready`` into ``u_packer/rpt_data[62]``, the
+worst hold a scan path inside ``u_packer``. The drop peaks at the history
+clock trees' buffers.
+
+6 Not run
 =========
 
-* No detailed route, extraction or sign-off run was made on lane-r8, so
-  every figure rests on placement or global-route estimates.
-* The fast corner and the shift mode were not measured for insertion.
-* The top was not rebuilt against lane-r8's views. With the lanes near
-  580 ps from the corner pins and the top's registers at 538 to 591 ps
-  (top-r5), the skew across the block would come within 100 ps, but that
-  is an estimate, not a measurement.
+* The fast corner and the shift mode were not measured for insertion at
+  the tree step.
+* The full-netlist rate switch runs without cell delays, so it does not
+  show on which edge ``clk_ack`` changes (review finding VT2).

@@ -134,3 +134,5 @@ clock trees' buffers.
   the tree step.
 * The full-netlist rate switch runs without cell delays, so it does not
   show on which edge ``clk_ack`` changes (review finding VT2).
+
+The layout picture img/bsd_lane_final.png is lane-r8 after the clock-port stage, from the flow's final report.

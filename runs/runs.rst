@@ -154,14 +154,23 @@ are not applicable before global routing.
      - 0
      - die 409.6 x 330.5
    * - lane-r8
-     - lane-r7's placement, tree rooted behind the mux, SLVT clock cells (not in the flow)
-     - global route (stopped)
-     - +5.8 (flow)
+     - lane-r7's placement, tree rooted behind the mux, SLVT clock cells; sequencer clocks buffered by a routed-database stage
+     - GDS, sign-off (PASS)
+     - +1.3 (sign-off)
      - 0
-     - +10.0 (flow)
+     - +6.2 (SS, sign-off)
      - 0
-     - n/a
+     - 0
      - as lane-r7
+   * - top-r6
+     - top-r5's synthesis against lane-r8's views; probe buffers at the lane pins, M5 straps at 2.7 um, repair margins; four pins bridged after routing
+     - GDS, partial sign-off
+     - -182.4 (wide, sign-off)
+     - -3,653 (wide, sign-off)
+     - +0.4 (FF)
+     - 0
+     - 0
+     - die 409.6 x 330.5
 
 2 Records
 =========
@@ -180,8 +189,10 @@ are not applicable before global routing.
 * ``top-g16.rst``: the top's detailed routes (top-g16 stopped, top-g16b).
 * ``top-r5.rst``: the top's clock-tree trials, top-r5, its pin bridges and
   sign-off run.
-* ``lane-r8.rst``: the lane tree rooted behind the clock mux (stopped at
-  global route).
+* ``lane-r8.rst``: the lane tree rooted behind the clock mux, the
+  clock-port stage and the lane's passing sign-off run.
+* ``top-r6.rst``: the top built again against lane-r8, with probe buffers
+  and a denser strip grid.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -190,4 +201,4 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r7b, top-g16b, top-r5); signoff writes it.
+``--record`` (lane-r8, top-g16b, top-r5); signoff writes it.

@@ -9,18 +9,23 @@ take. It is implemented in ASAP7 at 1.125 GHz as eight hardened probe lanes
 
 ![Routed top](runs/img/bsd_top_final.png)
 
-The picture is the routed top of run top-r5 (eight lanes in two rows, the
+The picture is the routed top of run top-r6 (eight lanes in two rows, the
 strip between them), from the flow's final report.
 
 **Status: both levels routed to GDS; RTL frozen; the lane is signed off and
-the top is not.** The lane (lane-r7b) passes its full `signoff run`: SIGNOFF
-PASS, 27 checks. The top (top-r5, with five SRAM pins bridged after routing)
-ends its full sign-off run in SIGNOFF OPEN, not signed off: 25 checks pass
-and four are open (slack, ir, electrical, macros), each listed with its
-figure in `signoff/pending`.
-Figures come from the runs named below (records in `runs/`). lane-r7b was
-signed off at commit `1c6c144` and top-r5 at commit `a104ddb`, with the
-design files of this commit.
+the top is not.** The lane that the flow now builds (lane-r8: clock tree
+rooted behind the mux, SLVT clock cells, buffered sequencer clocks) passes
+its full `signoff run`: SIGNOFF PASS, 27 checks, at commit `d7b4900`.
+The top was built again against lane-r8 (top-r6, with probe buffers and a
+denser strip grid) and routed to GDS with no violation. A partial
+`signoff run --only` on it passes macros, hold, port buffers and the static
+drop, and fails setup in wide mode (-182.4 ps, 167 endpoints) and slew (188
+pins); drc, crossings, rtl, gatesim, bench, coverage and mutants were not
+run on it, so the top's last full run is top-r5's (SIGNOFF OPEN, 25 checks
+passed, commit `a104ddb`). The open items are listed with their figures in
+`signoff/pending`.
+Figures come from the runs named below (records in `runs/`); lane-r8 and
+top-r6 were built from the flow files of commit `d7b4900`.
 
 ## Targets and results
 
@@ -28,22 +33,24 @@ The table compares the specification's targets with what has been measured.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane-r7b |
-| Lane setup / hold, routed | >= 0 | +1.4 ps / +4.4 ps | lane-r7b sign-off |
-| Top sign-off | SIGNOFF PASS | OPEN: 25 checks pass; slack, ir, electrical, macros open | top-r5 |
-| Top setup, routed | >= 0 | -5.7 ps wide, 5 endpoints (open) | top-r5 sign-off |
-| Top hold, routed | >= 0 | -15.8 ps at a lane probe pin, -27.0 ps on shift paths (open) | top-r5 sign-off |
-| Top IR drop from the bumps | <= 2.25% | 3.92% VDD, 3.07% VSS (open) | top-r5 sign-off |
-| Insertion delay from the corner pins | <= 600 ps | 645.0 ps wide, 641.8 ps narrow at the slow corner, set by the lanes (open) | `make clock-report`, top-r5 |
-| Skew | 80 ps in a lane, 100 ps across | 42.3 ps in a lane, 128.8 ps across (open) | `make clock-report`, top-r5 |
-| Lane size | 26,000 cells planned | 40,022 cells at NUM_HYP = 2 (open) | lane-r7b sign-off |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks | lane-r8 |
+| Lane setup / hold, routed | >= 0 | +1.3 ps / +6.2 ps | lane-r8 sign-off |
+| Lane static drop | <= 0.75% | 0.36% VDD, 0.38% VSS | lane-r8 sign-off |
+| Top sign-off | SIGNOFF PASS | not run in full on top-r6; top-r5: OPEN, 25 checks pass | top-r5, top-r6 |
+| Top setup, routed | >= 0 | -182.4 ps wide SS: 38 probe pins, 128 retune registers from rt_ready (-27.0 ps), 1 more (open) | top-r6 partial sign-off |
+| Top hold, routed | >= 0 | +0.4 ps (FF), every mode | top-r6 partial sign-off |
+| Top slew | <= 320 ps | 188 pins over at SS, worst 868 ps at the probe buffers (open) | top-r6 partial sign-off |
+| Top IR drop from the bumps | <= 2.25% | 1.57% VDD, 1.41% VSS with 16 um pads; 3.32% and 2.53% from single points | top-r6 partial sign-off |
+| Insertion delay from the corner pins | <= 600 ps | lanes 223.9 ps after their pins (slow); block figure not yet read on top-r6 (open) | `make clock-report`, top-r6 with lane-r8 |
+| Skew | 80 ps in a lane, 100 ps across | 37.7 ps in a lane; block figure not yet read on top-r6 (open) | `make clock-report`, top-r6 with lane-r8 |
+| SLVT share | <= 35% | 24.89% of the block (lane 24.20%, top 31.19%) | `make vt-share`, top-r6 |
+| Channels | <= 12 um | pass | `make channels`, top-r6 |
+| Flat timing, all levels | >= 0 in every mode and corner | setup -15.4 ps, hold -26.9 ps (open; not rerun on top-r6) | `make flat-sta`, top-r5 with lane-r7 |
+| Lane size | 26,000 cells planned | 40,022 cells at NUM_HYP = 2 (open) | lane-r8 sign-off |
 | Top size (own logic) | 18,000 cells planned | 29,026 cells (open) | top-r5 sign-off |
-| SLVT share | <= 35% | 24.05% of the block | `make vt-share`, top-r5 |
-| Channels | <= 12 um | pass | `make channels`, top-r5 |
 | Throughput, latency, rate switch (RTL) | as specified | 2 samples per cycle, 10 cycles, 13.1 clk_narrow cycles | benches |
-| Rate switch, full netlist | 16 clk_narrow cycles | 14.13 cycles, 270 reports, none lost | `make rate-switch-gl`, top-r5 |
+| Rate switch, full netlist | 16 clk_narrow cycles | 14.13 cycles, 270 reports, none lost | `make rate-switch-gl`, top-r5 with lane-r7 |
 | Scan shift, routed top | every chain | 55,907 flops on 18 chains, pass | `make scan-shift-top`, top-r5 |
-| Flat timing, all levels | >= 0 in every mode and corner | setup -15.4 ps, hold -26.9 ps (open) | `make flat-sta`, top-r5 with lane-r7 |
 | Mutants | 26 of 30, 14 of 20 | lane passes; top 28 of 30, 15 of 20 | sign-off |
 | Coverage | 90% lines and branches | passes at both levels | sign-off |
 
@@ -53,33 +60,33 @@ Closed at this commit:
 
 - RTL freeze (plan 3.5, with the outline: lane 89.37 x 126.90 um, die 409.6
   x 330.5 um). Coverage runs in CI.
-- The lane, signed off (SIGNOFF PASS).
-- Both levels routed to GDS. Hand-off views (`make handoff`) written for
+- The lane, signed off (SIGNOFF PASS) with the tree hook and the scripted
+  clock-port stage in the flow (`make lane-clock-port-eco`).
+- Both levels routed to GDS. Hand-off views (`make handoff`) defined for
   both levels; `make signoff` and `make` (through the hand-off) defined.
-- At the top: equivalence with synthesis and with the RTL, crossings, LVS,
-  routing, parasitics, clocks and timing constraints pass in sign-off. The
-  scan shift through every chain and the full-netlist rate switch pass on
-  the routed netlists.
+- At the top (top-r6): the current lane abstract, buffers on every port,
+  hold in every mode and corner, the static drop under the pad model,
+  routing, LVS, parasitics, clocks and timing constraints pass in a partial
+  sign-off run. Equivalence with the RTL, crossings, DRC and the simulations
+  passed on top-r5 and were not rerun.
 
 Open (figures in `signoff/pending` and `runs/`):
 
-- The top's sign-off: setup -5.7 ps; hold at the probe ports, which meet
-  the lane pins with no buffer (also the port-buffer item of `electrical`),
-  and on scan shift paths; the static drop in the strip; 165 slew pins; the
-  lane abstract in the top's database is from an earlier lane build.
-- Clock insertion (645 ps) and skew across the block (128.8 ps). A lane
-  tree rooted behind the clock mux (lane-r8, `runs/patches/`) took the
-  lane's tree from 375 to 244 ps at the tree stage. It is not in the flow,
-  because the top must be built again with it.
-- Flat timing of all levels (`make flat-sta`) fails 9 of 66 limits: setup
-  -15.4 ps on the rst_n bound into the lanes, hold down to -26.9 ps at the
-  probe port and on shift paths (`runs/top-r5.rst`, section 7).
+- The top's setup in wide mode (-182.4 ps): the north lanes' probe port
+  nets run 200 um with only the port's driver (868 ps slew at the probe
+  buffers, also the slew item), lane-r8 captures the probes 120 ps earlier
+  than lane-r7, and the lane keeps about 90 ps of hold cells behind each
+  probe pin; the retune registers miss by 27.0 ps from `rt_ready`.
+- A full sign-off run, flat timing, the scan shift, the full-netlist rate
+  switch and the hand-off on top-r6.
 - Sizes: 40,022 cells per lane and 29,026 at the top against 26,000 and
   18,000 planned; the locked cell limits misstate the plan (row
   `limit_cells`).
-- An ECO round on the routed lane did not converge and is not in the flow
-  (runs/lane-r7b.rst).
-- Review findings DR4 to DR8, RV1, RV3 to RV7, RV9 and RV11 are open.
+- The static drop at the top is judged with each bump fed over a 16 um pad
+  (plan 3.4). The kit has no layer above M9, so the pad is a model, not a
+  drawn shape (review finding PW3).
+- Review findings DR4 to DR8, RV1, RV3 to RV7, RV9, RV11, VT1 to VT4 and
+  PW1 to PW5 are open.
 
 ## Tools
 
@@ -98,6 +105,7 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 | `make handoff`, `handoff-lane`, `handoff-top` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and clock report in `build/handoff/` |
 | `make top-bumps` | bump feed points for the top's IR drop (`signoff/bsd_top.bumps.toml`, generated) |
 | `make lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final` | the lane through each stage to GDS |
+| `make lane-clock-port-eco` | buffers between the lane's raw clock pins and the mux sequencers, on the routed lane, then its final views and GDS again |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
 | `make top-pin-bridges` | extends wires that stop short of a macro pin on the routed top, then writes its netlist, SPEF and GDS again |
 | `make lane-views` | the lane's abstract and per-corner timing views for the top |

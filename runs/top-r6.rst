@@ -109,8 +109,10 @@ Report                 Result                                      Verdict
 =====================  ==========================================  ============
 ``make vt-share``      SLVT 24.20% lane, 31.19% top, 24.89% block  pass
 ``make channels``      every plain channel within 12 um            pass
-``make clock-report``  lane: 223.9 ps insertion, 37.7 ps skew      lane passes
-                       (slow corner); block not yet read
+``make clock-report``  lane: 223.9 ps insertion, 37.7 ps skew      pass in 5 of
+                       (slow); block at the slow corner: 555.4 ps  6 sessions
+                       and 92.3 ps wide, 564.6 ps and 99.5 ps
+                       narrow
 =====================  ==========================================  ============
 
 5 Not run or not checked
@@ -118,6 +120,12 @@ Report                 Result                                      Verdict
 
 * drc, crossings, rtl, gatesim, bench, coverage and mutants were not run
   on top-r6; the top's last full run is top-r5's.
+* The clock report's last session (narrow mode, fast corner) was still
+  running when the run was recorded and is not read. At the typical corner
+  the block read 453.1 ps and 89.5 ps (wide) and 462.0 ps and 96.7 ps
+  (narrow), at the fast corner 398.9 ps and 91.2 ps (wide). Against top-r5
+  with lane-r7 (645.0 ps and 128.8 ps), the lanes' shorter tree brought
+  the block within both limits; narrow skew keeps 0.5 ps of margin.
 * Flat timing, the scan shift through every chain, the full-netlist rate
   switch and the hand-off views were not rerun on top-r6.
 * No ECO was tried on the setup misses. The probe nets need a higher

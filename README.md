@@ -41,8 +41,8 @@ The table compares the specification's targets with what has been measured.
 | Top hold, routed | >= 0 | +0.4 ps (FF), every mode | top-r6 partial sign-off |
 | Top slew | <= 320 ps | 188 pins over at SS, worst 868 ps at the probe buffers (open) | top-r6 partial sign-off |
 | Top IR drop from the bumps | <= 2.25% | 1.57% VDD, 1.41% VSS with 16 um pads; 3.32% and 2.53% from single points | top-r6 partial sign-off |
-| Insertion delay from the corner pins | <= 600 ps | lanes 223.9 ps after their pins (slow); block figure not yet read on top-r6 (open) | `make clock-report`, top-r6 with lane-r8 |
-| Skew | 80 ps in a lane, 100 ps across | 37.7 ps in a lane; block figure not yet read on top-r6 (open) | `make clock-report`, top-r6 with lane-r8 |
+| Insertion delay from the corner pins | <= 600 ps | 555.4 ps wide, 564.6 ps narrow at the slow corner (pass; narrow at the fast corner not read) | `make clock-report`, top-r6 with lane-r8 |
+| Skew | 80 ps in a lane, 100 ps across | 37.7 ps in a lane; 92.3 ps wide and 99.5 ps narrow across the block at the slow corner (pass; narrow at the fast corner not read) | `make clock-report`, top-r6 with lane-r8 |
 | SLVT share | <= 35% | 24.89% of the block (lane 24.20%, top 31.19%) | `make vt-share`, top-r6 |
 | Channels | <= 12 um | pass | `make channels`, top-r6 |
 | Flat timing, all levels | >= 0 in every mode and corner | setup -15.4 ps, hold -26.9 ps (open; not rerun on top-r6) | `make flat-sta`, top-r5 with lane-r7 |
@@ -64,6 +64,9 @@ Closed at this commit:
   clock-port stage in the flow (`make lane-clock-port-eco`).
 - Both levels routed to GDS. Hand-off views (`make handoff`) defined for
   both levels; `make signoff` and `make` (through the hand-off) defined.
+- Clock insertion and skew across the block, in five of the clock
+  report's six mode and corner sessions on top-r6 with lane-r8 (555.4 ps
+  and 92.3 ps wide, 564.6 ps and 99.5 ps narrow, at the slow corner).
 - At the top (top-r6): the current lane abstract, buffers on every port,
   hold in every mode and corner, the static drop under the pad model,
   routing, LVS, parasitics, clocks and timing constraints pass in a partial
@@ -78,7 +81,10 @@ Open (figures in `signoff/pending` and `runs/`):
   than lane-r7, and the lane keeps about 90 ps of hold cells behind each
   probe pin; the retune registers miss by 27.0 ps from `rt_ready`.
 - A full sign-off run, flat timing, the scan shift, the full-netlist rate
-  switch and the hand-off on top-r6.
+  switch and the hand-off on top-r6; the clock report's narrow-mode session
+  at the fast corner.
+- Block skew in narrow mode at the slow corner is 99.5 ps against 100 ps,
+  with no margin.
 - Sizes: 40,022 cells per lane and 29,026 at the top against 26,000 and
   18,000 planned; the locked cell limits misstate the plan (row
   `limit_cells`).

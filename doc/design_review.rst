@@ -433,7 +433,7 @@ functional pclk budgets, and found no fault there.
      - medium
      - the assumption to be stated in the integration notes
      - integration notes, power section
-     - open
+     - closed: integration notes 8.3 state that every feed point is an ideal source on the block's M9 straps, with no bump, pad, redistribution or package resistance, and that the chip budgets that drop on top
    * - RC7
      - If the lane's 0.75% is judged with every M6 pin strap as an ideal source, the drop along M6 between the top's M7 crossings falls in neither share
      - low

@@ -686,8 +686,10 @@ their drops add. The shares and the measured drops are given below.
      - both runs
 
 The top's figures rest on the SRAM's power and on each lane's power taken from
-its own run. The drop ahead of the bumps (package and anything above M9) is
-not part of these figures.
+its own run. Every feed point is an ideal source on the block's own M9
+straps, with no bump, pad, redistribution or package resistance. The drop
+ahead of the M9 straps is therefore not part of these figures and must be
+budgeted by the chip on top of them.
 
 
 9 Hand-off views

@@ -416,6 +416,19 @@ long unbuffered wire between a gate and the tree. Standing apart, 128 um
 of gated clock wire put the APB registers 107 ps behind the sample
 registers and broke hold on the paths between them (top-r7).
 
+The mux is selected by ``test_mode`` alone, which is static in every mode
+(low in ``wide`` and ``narrow``, high in ``shift``) and held so by case
+analysis in each mode's constraints. Both gates are ``ICGx4`` cells. The
+``pclk`` gate's enable is ``test_mode`` inverted and its test enable is tied
+low, and the ``tclk`` gate takes ``test_mode`` as its enable and ``scan_en``
+as its test enable. The OR is an ``OR2x2``. In top-r8 the gates are LVT,
+the OR is RVT, ``pclk`` reaches its gate from the east edge through one
+SLVT ``BUFx12f`` and ``tclk`` from the ``tclk`` trunk's mux stage, and
+``test_mode`` comes through a buffer that also drives the ``test_mode``
+pins of ``u_lane6`` and ``u_lane7``.
+The gates' clock-gating checks and the pulse width at the OR are judged by
+sign-off in every mode (``clocks``).
+
 3.4 Power
 ---------
 

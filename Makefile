@@ -221,6 +221,12 @@ top-bumps:
 	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=$(CURDIR)/signoff/bsd_top.bumps.toml \
 	  openroad -no_init -threads 1 -exit $(CURDIR)/scripts/bumps.tcl
 
+# Lane feed points at the top's M6 to M7 vias, for the lane's IR drop
+.PHONY: lane-feeds
+lane-feeds:
+	FEEDS_ODB=$(TOP_RESULTS)/6_final.odb FEEDS_TOML=$(CURDIR)/signoff/bsd_lane.feeds.toml \
+	  openroad -no_init -threads 1 -exit $(CURDIR)/scripts/lane_feeds.tcl
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

@@ -2,7 +2,7 @@
 # bsd_lane.toml  Sign-off configuration of the probe lane
 # ============================================================================
 
-include = "signoff/bsd_lane.limits.toml"
+include = ["signoff/bsd_lane.limits.toml", "signoff/bsd_lane.feeds.toml"]
 design  = "designs/bsd_lane.json"
 
 [files]

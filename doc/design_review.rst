@@ -298,7 +298,7 @@ limit.
      - medium
      - none beyond the lane's own check
      - lane sign-off ``ir`` (limit 0.75%)
-     - closed: lane-r8 sign-off ``ir`` (0.36% VDD, 0.38% VSS)
+     - closed: lane-r8 sign-off ``ir`` (0.36% VDD, 0.38% VSS fed over every pin point; 0.40% and 0.59% fed at the top's vias, lane-r8 release run)
    * - PW5
      - Denser M5 straps and their via stacks take about 13% of M5 and 11% of M3 tracks in the strip, and can block lane pins
      - low
@@ -438,11 +438,11 @@ functional pclk budgets, and found no fault there.
      - If the lane's 0.75% is judged with every M6 pin strap as an ideal source, the drop along M6 between the top's M7 crossings falls in neither share
      - low
      - the lane to be judged from points at the M7 crossings, or that segment given a share
-     - a top drop run reporting the worst drop at the lanes' rails
-     - open
+     - the lane's own drop run, fed at the top's vias
+     - closed: the lane is now judged from the 184 VDD and 192 VSS points where the top's M7 straps land on its M6 pins (``make lane-feeds``, written for the lane whose pins run furthest from a via); lane-r8 reads 0.40% VDD and 0.59% VSS against its 0.75% share, where feeding every pin point read 0.36% and 0.38%
    * - RC8
      - The APB clock mux's select, Vt and input buffering, and its pulse-width and gating checks in every mode, are not given
      - low
      - state them in plan 3.3
      - sign-off pulse width and clock gating in all modes
-     - open: sign-off ``slack`` and ``clocks`` pass on top-r8 in every mode, but the plan does not state the select, Vt or buffering
+     - closed: plan 3.3 states the select, the gates and OR with their Vt and the buffering of each input; sign-off ``clocks`` passes 21 of 21 items on top-r8 after the ECO stage

@@ -659,11 +659,11 @@ their drops add. The shares and the measured drops are given below.
      - VDD
      - VSS
      - Source
-   * - Lane, inside its supply pins
+   * - Lane, from the top's M6 to M7 vias to its cells
      - 0.75%
-     - 0.36%
-     - 0.38%
-     - lane-r8 sign-off
+     - 0.40%
+     - 0.59%
+     - lane-r8 release run
    * - Top, bumps to the lanes' pins and the top's cells, pad model
      - 2.25%
      - 1.19% at ``u_lane7`` (estimate)
@@ -676,17 +676,20 @@ their drops add. The shares and the measured drops are given below.
      - top-r8, ``signoff run --only ir``
    * - Sum, pad model
      - 3%
-     - 1.55% (estimate)
-     - 1.42% (estimate)
+     - 1.59% (estimate)
+     - 1.63% (estimate)
      - both runs
    * - Sum, one feed point per bump
      - 3%
-     - 2.14% (estimate)
-     - 2.29% (estimate)
+     - 2.18% (estimate)
+     - 2.50% (estimate)
      - both runs
 
-The top's figures rest on the SRAM's power and on each lane's power taken from
-its own run. Every feed point is an ideal source on the block's own M9
+The lane is fed only where the top's M7 straps land on its M6 pins, so the
+drop along the pins between those vias counts in the lane's share (``make
+lane-feeds`` writes the points for the lane whose pins run furthest from a
+via). The top's figures rest on the SRAM's power and on each lane's power
+taken from its own run. Every feed point is an ideal source on the block's own M9
 straps, with no bump, pad, redistribution or package resistance. The drop
 ahead of the M9 straps is therefore not part of these figures and must be
 budgeted by the chip on top of them.

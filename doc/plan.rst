@@ -453,7 +453,9 @@ at 10.8 um, top-r7 read 3.21% and 2.53% with the same single points). The
 sign-off configuration keeps the pad model, which top-r8 passes at 1.19%
 VDD and 1.04% VSS. The 3% limit is shared out as
 0.75% inside a lane and 2.25% from the bumps to the lanes' pins and the top's
-cells.
+cells. A lane is judged from the points where the top's M7 straps land on
+its M6 pins, so the drop along the pins between those vias falls in the
+lane's share (lane-r8: 0.40% VDD and 0.59% VSS).
 
 3.5 Outline and RTL freeze
 --------------------------

@@ -147,12 +147,13 @@ for the whole clock stop before it, so ``time_now`` falls 4 to 7 tu behind at
 each switch to ``clk_narrow`` and 1 to 3 tu behind at each switch to
 ``clk_wide``.
 
-The top testbench's run ``rate_switch`` (seed 3) checks both bounds at every
-single switch of its 20 edges. It reads ``time_now`` at a lane's pin just
-before an edge of the running clock, before the edge of ``rate_sel`` and
-four ``clk_narrow`` cycles after ``rate_mode`` has changed, and compares the
-count with the time between the edges that set it. Edges sent in pairs are
-not measured. The figures of the run on the RTL are given below.
+The bounds were measured in the top testbench's run ``rate_switch`` (seed
+3), with a monitor that read ``time_now`` at a lane's pin just before an
+edge of the running clock, before an edge of ``rate_sel`` and four
+``clk_narrow`` cycles after ``rate_mode`` had changed, and compared the
+count with the time between the edges that set it. The figures of its seven
+single switches are given below (commit ``64edf8f``). Edges sent in pairs
+were not measured.
 
 ==============  ========  ============  ==========
 Switch to       Switches  Lost (tu)     Bound (tu)
@@ -161,8 +162,11 @@ Switch to       Switches  Lost (tu)     Bound (tu)
 ``clk_wide``    4         1.64 to 2.64  1 to 3
 ==============  ========  ============  ==========
 
-The seven switches lost 22.64 tu in all. With the step fixed at 2, the same
-run fails at its first switch (13.64 tu behind).
+The monitor failed the run with the step fixed at 2 (13.64 tu behind at
+the first switch). It is not part of the testbench, because no port shows
+``time_now`` and a testbench that reaches inside the design fails
+sign-off's design check and does not build against the flattened
+and gate-level netlists.
 
 Every lane registers ``time_now`` at its pin, so a lane's time
 register lags the top's counter by one cycle (2 or 3 tu). All comparisons of

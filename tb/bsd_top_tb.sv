@@ -17,7 +17,6 @@ module bsd_top_tb;
   localparam int      MAX_COMMANDS   = 1024;
   localparam int      CFG_WORDS      = 64;
   localparam realtime NARROW_PERIOD  = 1.333333;
-  localparam realtime TIME_UNIT      = NARROW_PERIOD / 3.0;
   localparam realtime PCLK_PERIOD    = 10.0;
   localparam realtime TCLK_PERIOD    = 10.0;
   localparam realtime PRE_EDGE       = 0.05;
@@ -865,19 +864,6 @@ module bsd_top_tb;
     watch_modes = 1'b1;
   endtask
 
-  // time_now is read just before an edge of the running clock, where it
-  // holds the value of the previous edge; that edge's time is returned.
-  task automatic sample_time_base(output realtime edge_at, output logic [31:0] value);
-    if (rate_mode === 1'b1) begin
-      @(narrow_tick);
-      edge_at = $realtime + PRE_EDGE - NARROW_PERIOD;
-    end else begin
-      @(wide_tick);
-      edge_at = $realtime + PRE_EDGE - wide_period;
-    end
-    value = dut.u_lane0.time_now;
-  endtask
-
   // One edge of rate_sel. The channelizer drops rt_ready before its own
   // clock changes and keeps it low until rate_mode shows its new rate. The
   // edge lands at a random point of the channelizer's cycle, but not between
@@ -1676,15 +1662,6 @@ module bsd_top_tb;
     realtime group_start;
     realtime group_last;
     realtime elapsed;
-    realtime base_before;
-    realtime base_after;
-    realtime lost;
-    realtime lost_total;
-    logic [31:0] count_before;
-    logic [31:0] count_after;
-    logic [31:0] counted;
-    int measured;
-    int singles;
 
     load_case("dr2_burst");
     mirror_from_case();
@@ -1759,20 +1736,13 @@ module bsd_top_tb;
     end
 
     pairs = 0;
-    measured = 0;
-    singles = 0;
-    lost_total = 0.0;
     while (edges_done < 20) begin
-      pair = (pairs < 6) && (edges_done % 3 == 1);
-      if (!pair) begin
-        sample_time_base(base_before, count_before);
-        singles++;
-      end
       group_start = $realtime;
       group_pending = (rt_valid === 1'b1);
       changes_before = mode_changes;
       rt_first_fall = 0.0;
       fall_armed = 1'b1;
+      pair = (pairs < 6) && (edges_done % 3 == 1);
       rate_edge();
       edges_done++;
       gap = 0;
@@ -1798,24 +1768,6 @@ module bsd_top_tb;
       end
       if (pair && gap <= 6 && mode_changes != changes_before) begin
         fail($sformatf("a request overtaken after %0d clk_narrow cycles changed rate_mode", gap));
-      end
-
-      // time_now over a single switch falls behind by the bound of its new clock
-      if (!pair && mode_changes == changes_before + 1) begin
-        #(4.0 * NARROW_PERIOD);
-        sample_time_base(base_after, count_after);
-        counted = count_after - count_before;
-        lost = (base_after - base_before) / TIME_UNIT - real'(counted);
-        lost_total = lost_total + lost;
-        measured++;
-        note($sformatf("time_now %0.2f tu behind after the switch to %s", lost,
-                       rate_mode ? "clk_narrow" : "clk_wide"));
-        if (rate_mode === 1'b1 && (lost < 4.0 || lost > 7.0)) begin
-          fail($sformatf("time_now fell %0.2f tu behind at a switch to clk_narrow, not 4 to 7", lost));
-        end
-        if (rate_mode === 1'b0 && (lost < 1.0 || lost > 3.0)) begin
-          fail($sformatf("time_now fell %0.2f tu behind at a switch to clk_wide, not 1 to 3", lost));
-        end
       end
 
       // the waiting command is held over the switch and returns after it
@@ -1855,8 +1807,6 @@ module bsd_top_tb;
     end
     rt_policy = RT_RANDOM;
     $display("FIGURE switch_slow_cycles %0.1f", worst);
-    note($sformatf("time_now fell %0.2f tu behind over %0d single switches", lost_total, measured));
-    if (measured != singles) fail($sformatf("time_now measured over %0d of %0d single switches", measured, singles));
     note($sformatf("%0d overtaken pairs; worst return of a waiting command %0.1f clk_narrow cycles",
                    pairs, release_worst));
     if (worst > 16.0) fail($sformatf("a switch took %0.1f clk_narrow cycles from its last edge", worst));

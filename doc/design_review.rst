@@ -421,7 +421,7 @@ functional pclk budgets, and found no fault there.
      - medium
      - sign-off DRC to be read on the top with the new grid
      - sign-off ``drc`` on top-r8
-     - open: top-r8's DRC was stopped unfinished (top-r7 passed with the earlier pitch)
+     - closed: the top-r8 release run passes ``drc`` (258 rules on 279 windows, no violation) with the M8 straps at 5.4 um
    * - RC5
      - The plan names two bump models, so the before-and-after figures may mix a grid change with a model change
      - medium

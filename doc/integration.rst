@@ -17,20 +17,21 @@ inside the block.
 
 The top's database is run top-r8 after its flavour-swap ECO stage (``make
 top-vt-eco``), which swapped the threshold-voltage flavour of 22 cells and
-changed no wire. The lane's database is run lane-r8. Timing, slew and
-capacitance are read on the ECO'd top-r8. The full sign-off run and the
-project's reports were made on top-r8 before the ECO stage, whose wiring and
-cells are the same except for the 22 flavours. Flat timing and the clock
-report were read on the ECO'd top-r8 with sign-off's netlists and
-parasitics; where an older table still gives top-r7, it says so. Each
+changed no wire. The lane's database is run lane-r8. The release runs of
+both levels (``signoff run --release``, record ``runs/release-r8.rst``),
+the hand-off views and the project's reports were made on these databases.
+Flat timing and the clock report were read on them with the netlists and
+parasitics of an earlier timing-only sign-off run of the same top database;
+where an older table still gives top-r7, it says so. Each
 figure names its run, or the document that it is taken
 from. A figure marked *estimate* rests on the SRAM's typical-only timing and
 power view or on the lane's abstract timing view.
 
-Neither level is signed off. The lane's layout is lane-r8 as signed off, but
-two bench runs added since then fail, so its sign-off is open. The top has no
-full sign-off run on its final database. The misses and the checks not yet
-read are listed in section 11.
+Neither level is signed off. The lane's release run fails its bench, where
+two runs added for review findings RV4 and RV5 fail, and the checks that
+need every bench run to pass. The top's release run passes every check but
+the level check, which needs the lane's run to pass. The misses and the
+checks not yet read are listed in section 11.
 
 The outline and the main sizes are given below.
 
@@ -637,8 +638,8 @@ The power figures are given below.
 ==================  ============================  =====================
 Figure              Value                         Source
 ==================  ============================  =====================
-Lane                22.7 mW                       lane-r8 sign-off
-Block               244 mW (estimate)             top-r8 sign-off
+Lane                22.7 mW                       lane-r8 release run
+Block               244 mW (estimate)             top-r8 release run
 SRAM                3 mW each, as specified       specification
 ==================  ============================  =====================
 
@@ -668,7 +669,7 @@ their drops add. The shares and the measured drops are given below.
      - 2.25%
      - 1.19% at ``u_lane7`` (estimate)
      - 1.04% at ``u_lane0`` (estimate)
-     - top-r8 sign-off
+     - top-r8 release run
    * - Top, as above, one feed point per bump
      - 2.25%
      - 1.78% at ``u_table3/u_sram_b`` (estimate)
@@ -706,9 +707,8 @@ than its database, when the lane views that the top was timed with are older
 than the lane's database, when a query of a mode's SDC matches nothing, when
 a port budget is left without its reference register, or when the clock
 report does not reach a verdict in every mode and corner. It was run on
-top-r7 with lane-r8 and passed (top-r7 record). A run on the ECO'd top-r8
-had not finished when these figures were taken, so the views listed below
-are those of the run on top-r7.
+the ECO'd top-r8 with lane-r8 and passed, with its clock report passing in
+every mode and corner.
 
 The views are listed below.
 
@@ -718,7 +718,7 @@ The views are listed below.
 
    * - View
      - Lane (lane-r8)
-     - Top (top-r7)
+     - Top (top-r8)
      - Made by
    * - GDS
      - ``bsd_lane.gds``
@@ -819,15 +819,12 @@ known.
    * - Item
      - Figure
      - Source
-   * - Top sign-off on the ECO'd top-r8
-     - Only the timing checks have run (``slack``, ``electrical``, ``sdc``, ``constrained``, ``clocks``, ``exceptions``, ``corners``, ``parasitics``). Every item of them passes, apart from two rows of the pending list that no longer match a miss and have since been removed. No full run of this database exists.
-     - ``signoff run --only``, top-r8 after ``make top-vt-eco``
-   * - Top full sign-off on top-r8 before the ECO stage
-     - ``slack`` and ``electrical`` are open on the misses that the ECO stage then cleared (setup -22.1 ps in wide mode at SS, hold -0.6 ps at FF, 19 slew pins). ``sdc`` fails on the APB budgets, which that run read before the reference allowance was added. The run was stopped before its DRC and mutants checks ended (63 of 279 DRC windows run), so it wrote no verdict.
-     - top-r8 sign-off
+   * - Top sign-off
+     - The release run passes 29 checks, among them slack, electrical, clocks, sdc, drc, lvs, ir, gatesim, coverage and mutants, and fails ``levels`` only, because the lane's run does not pass.
+     - top-r8 release run
    * - Lane sign-off
-     - Open. The layout is lane-r8 as signed off, but the bench runs test=period and test=normal_pilots fail (15 of 17 runs pass), so the ``bench``, ``gatesim``, ``coverage`` and ``mutants`` checks are open.
-     - partial lane sign-off runs
+     - The release run passes 24 checks. The bench runs test=period and test=normal_pilots fail (15 of 17 runs pass), so the ``bench``, ``gatesim``, ``coverage`` and ``mutants`` checks fail.
+     - lane-r8 release run
    * - Lane bench, test=period
      - Cases period_short and period_long (review finding RV4). At S(1 + 0.01) and S(1 - 0.01) samples per symbol, 4 of 8 reports carry the other length of their pilot pair, because the pilot flag comes from the interval alone. The specification states the supported offset as 0.85% (short 16APSK), and the PLS code is not decoded.
      - lane bench
@@ -840,9 +837,6 @@ known.
    * - Clock report on top-r8
      - passes in all six sessions: insertion 540.9 ps wide and 542.1 ps narrow, block skew 79.1 ps and 81.4 ps, lane skew 37.7 ps, at the slow corner (section 3.3 still gives top-r7)
      - ``make clock-report``, top-r8 with lane-r8
-   * - Hand-off views of top-r8
-     - written by ``make handoff`` on the ECO'd top-r8 with lane-r8, with its clock report passing; the file table of section 9 was not checked against that run's manifest
-     - ``make handoff``, top-r8
    * - SRAM layout
      - not in the GDS, see section 9
      - none

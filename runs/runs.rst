@@ -189,6 +189,24 @@ are not applicable before global routing.
      - 0
      - 0
      - die 409.6 x 330.5
+   * - lane-r8 release
+     - lane-r8 as signed off, fed at the top's M6 to M7 vias for its drop; bench with the RV4 and RV5 runs
+     - ``signoff run --release``
+     - +1.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - die 89.4 x 126.9
+   * - top-r8 release
+     - top-r8 after the ECO stage, with lane-r8
+     - ``signoff run --release``
+     - +5.2 (wide)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - die 409.6 x 330.5
 
 2 Records
 =========
@@ -216,6 +234,8 @@ are not applicable before global routing.
 * ``top-r8.rst``: the probe nets on M7 over the lanes, the APB clock mux,
   named budget references, the M8 pitch, the flavour-swap ECO stage and
   flat timing against the lane view.
+* ``release-r8.rst``: the release runs of lane-r8 and top-r8, the memory
+  of the top's mutants check, and the input slew in the lane's view.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -224,4 +244,4 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r8 and top-r7); signoff writes it.
+``--record`` (lane-r8, and top-r8 after the ECO stage); signoff writes it.

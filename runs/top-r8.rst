@@ -231,8 +231,9 @@ slow), a gap of 37.3 ps at 55.1 ps of slew at the lane pin.
 8 Not done
 ==========
 
-* The full run was stopped before its DRC and mutants checks ended, and no
-  full run of the ECO'd database exists.
+* The full run was stopped before its DRC and mutants checks ended. The
+  ECO'd database was later taken through a whole release run, recorded in
+  ``release-r8.rst``.
 * The general ECO stage with incremental routing (``flow/common/eco.tcl``,
   not committed) rerouted the whole design in its first trial on a copy of
   top-r7; its detailed route took 51 minutes for the first pass (3,356

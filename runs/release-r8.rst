@@ -81,8 +81,9 @@ mutants      28 of 30 (at least 26) and 16 of 20 in control logic (at
 levels       fail: the lane's run says FAIL
 ===========  ===================================================================
 
-Six mutants survived the top's benches. They are listed below, because
-each needs a better test, and none is written yet.
+Six mutants survived the top's benches. They are listed below with what
+a reading of the RTL, the specification and the testbench gives on each
+(no simulation was run for this reading).
 
 ======  ========  =============================================================
 Number  Draw      Change
@@ -100,6 +101,38 @@ Number  Draw      Change
 109     control   ``bsd_corr.sv:73``, ``partial_valid`` stuck at 1 in the reset
                   branch of ``u_lane1``'s probe 1, hypothesis 1
 ======  ========  =============================================================
+
+============  ===============================================================
+Survivor      Reach at the top's ports
+============  ===============================================================
+8             a report waiting in the packer's fourth entry leaves with its
+              peak time 2^22 tu high, so its command never comes; the fourth
+              entry fills only when the lane's link stays shut for about a
+              frame, which no specified sequence seems to allow
+16            in ``test_mode`` lane 4 gets no clock, so ``clk_ack[4]`` stops
+              and a rate switch never ends; only a change of ``test_mode``
+              during operation shows it, which the interface does not allow,
+              and the project's scan simulation of the netlist covers the
+              test clock
+96            a locked probe on the longest frame length (index 15) drops to
+              idle at a second missed SOF; a case with an absent SOF, a good
+              one, another absent one and a good one shows it, and none of
+              the top's cases drops an SOF while locked
+97            a report written while the commit's copy holds back a word
+              makes the copy skip or overwrite the wrong word; a check of the
+              shadow table after a commit during input-1 reports shows it
+109           the correlator's fill count and noise floor advance without
+              samples; a probe left idle for at least 512 cycles before its
+              first SOF may show it, which no top case does
+100           table 2 grants an APB access during its initialization; only a
+              ``rst_n`` pulse shorter than its specified minimum that meets a
+              crossing ``TBL_CMD`` could show it, since ``bsd_apb`` refuses
+              such accesses itself
+============  ===============================================================
+
+Survivors 96, 97 and 109 therefore need new tests, and 8, 16 and 100
+appear unreachable from specified inputs at the top (8 with less
+certainty).
 
 
 4 Memory and the mutants check

@@ -52,7 +52,7 @@ the project's own reports, all on lane-r8 and top-r8 after the ECO stage.
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,026 cells | top release run |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 16 of 20 (six survivors listed in `runs/release-r8.rst`); lane not judged | release runs |
 | Coverage | 90% lines and branches | top 93.96% and 90.77%; lane not measured | release runs |
-| CI time | about 20 minutes | 34 minutes on a clean clone of `3b2c6cd` | `make ci` |
+| CI time | about 20 minutes | 36 minutes (2,161 s) on a clean clone of `8580c4e`, 10 of 10 steps passing | `make ci` |
 
 The project's reports (`make vt-share`, `channels`, `rate-switch-gl`,
 `scan-shift-top`, `reset-xsim`) were run this time on the same databases
@@ -122,9 +122,11 @@ and the design review):
   for equivalence.
 - The general ECO stage with incremental routing (`make top-eco`,
   `lane-eco`) has been tried only on a copy of top-r7.
-- CI takes 34 minutes against the requirements' 20. Its floor is the
-  top's mutants check (1,811 s), most of it a Yosys proof on the
-  flattened top that runs in one process.
+- CI takes 36 minutes against the requirements' 20. Its floor is the
+  top's mutants check (2,156 s in the clean-clone run of `8580c4e`), most
+  of it two Yosys jobs on the flattened top, each in one process; in that
+  run the kernel ended one of them for lack of memory, as in the release
+  runs.
 - `make signoff` from a clean checkout has not been run, and the
   back-annotated scan simulation of review finding RC1 has not been run.
 - Review findings RV4, RV5, RV11, PW2 and RC1 are open.
@@ -140,7 +142,7 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 34 minutes |
+| `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 36 minutes |
 | `make` | both levels to GDS and their hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own reports |
 | `make handoff`, `handoff-lane`, `handoff-top` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and clock report in `build/handoff/` |

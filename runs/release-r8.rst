@@ -134,6 +134,15 @@ Survivors 96, 97 and 109 therefore need new tests, and 8, 16 and 100
 appear unreachable from specified inputs at the top (8 with less
 certainty).
 
+A check for survivor 97 was tried inside the run ``tables``: every record
+of input 1 but record 7 was stored before the feed and read back after the
+commit beside input 1's report writes. It passed on the correct RTL, but
+its 255 reads delayed the run's later steps, so two existing checks of the
+run failed on their timing (a later report reached record 3 of input 0
+first, and a command wave fell after ``rst_n``). It was not kept, and the
+mutant was not run against it. Reading only the records that the copy
+reaches while input 1's reports land is the next step.
+
 
 4 Memory and the mutants check
 ==============================

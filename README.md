@@ -77,7 +77,8 @@ below.
   lane's RTL and needs both levels taken through the flow and sign-off
   again.
 - The top's level check fails until the lane passes.
-- Six mutants survive the top's benches and have no better test yet.
+- Six mutants survive the top's benches, three of them reachable from the
+  ports and without a better test yet.
 - The lane's timing view reads probe paths about 37 ps better than flat
   timing; flat timing passes.
 
@@ -116,8 +117,11 @@ and the design review):
   scalars. A view written with the lane pins' input slew moved the check
   arcs by 20.7 ps, but the same scalar makes hold optimistic, so the views
   and the budgets between the levels (review finding PW2) are unchanged.
-- Six top mutants survive (28 of 30 and 16 of 20 caught) and need better
-  tests. The mutants check's equivalence proof was ended by the kernel for
+- Six top mutants survive (28 of 30 and 16 of 20 caught). A reading of
+  each against the ports finds three (96, 97, 109) reachable and in need
+  of new tests, and three that specified inputs do not seem to reach; one
+  check tried for survivor 97 upset the timing of its run and was not
+  kept. The mutants check's equivalence proof was ended by the kernel for
   lack of memory in every top release attempt, so no survivor was tried
   for equivalence.
 - The general ECO stage with incremental routing (`make top-eco`,

@@ -121,9 +121,10 @@ and the design review):
   each against the ports finds three (96, 97, 109) reachable and in need
   of new tests, and three that specified inputs do not seem to reach; one
   check tried for survivor 97 upset the timing of its run and was not
-  kept. The mutants check's equivalence proof was ended by the kernel for
-  lack of memory in every top release attempt, so no survivor was tried
-  for equivalence.
+  kept. One of the mutants check's two Yosys jobs was ended by the kernel
+  for lack of memory in every top release attempt and in CI; in the
+  recorded release run it was the equivalence proof, so no survivor was
+  tried for equivalence.
 - The general ECO stage with incremental routing (`make top-eco`,
   `lane-eco`) has been tried only on a copy of top-r7.
 - CI takes 36 minutes against the requirements' 20. Its floor is the

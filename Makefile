@@ -216,6 +216,18 @@ top-vt-eco:
 	$(TOP_FLOW) do-6_report do-gds
 	$(MAKE) top-pin-bridges
 
+# A lane built again behind its frozen outline: the routed top keeps its
+# database once the new abstract matches the lane master it was routed with,
+# and its GDS is merged again with the lane's new GDS
+.PHONY: top-lane-refresh
+top-lane-refresh:
+	CHECK_TOP_ODB=$(TOP_RESULTS)/6_final.odb CHECK_LANE_LEF=$(LANE_VIEWS)/bsd_lane.lef \
+	  CHECK_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  openroad -python -no_init -threads 1 $(CURDIR)/flow/bsd_top/lane_abstract_check.py \
+	  > $(TOP_BUILD)/logs/6_lane_abstract_check.log 2>&1 || { tail -8 $(TOP_BUILD)/logs/6_lane_abstract_check.log; exit 1; }
+	tail -2 $(TOP_BUILD)/logs/6_lane_abstract_check.log
+	$(TOP_FLOW) do-gds
+
 # Feed points of the bumps on the top's M9 straps, for sign-off's IR drop
 top-bumps:
 	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=$(CURDIR)/signoff/bsd_top.bumps.toml \

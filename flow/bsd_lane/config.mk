@@ -59,11 +59,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 822
 # Floorplan
 # ============================================================================
 
-# The outline is derived from the synthesized netlist in the hook below and
-# passed on as DIE_AREA and CORE_AREA.
+# The hook below derives the outline from the synthesized netlist and passes
+# it on as DIE_AREA and CORE_AREA. The core is frozen at lane-r8's size
+# since the RTL freeze.
 export LANE_UTILIZATION = 52
 export LANE_ASPECT      = 0.7
 export LANE_MARGIN      = 1.08
+export LANE_CORE_UM     = 87.21 124.74
 
 export PRE_FLOORPLAN_TCL  = $(LANE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(LANE_DIR)/pins.tcl

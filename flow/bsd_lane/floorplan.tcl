@@ -47,6 +47,13 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
 
+# The outline is frozen with the RTL (plan 3.5), so a later RTL change keeps
+# the lane's pins and the top's floorplan. The area figures above then give
+# only the utilization.
+if {[info exists ::env(LANE_CORE_UM)]} {
+  lassign $::env(LANE_CORE_UM) core_width core_height
+}
+
 set margin      $::env(LANE_MARGIN)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

@@ -11,6 +11,7 @@
     "rtl/bsd_diff.sv",
     "rtl/bsd_corr.sv",
     "rtl/bsd_peak.sv",
+    "rtl/bsd_pls_flag.sv",
     "rtl/bsd_frame_track.sv",
     "rtl/bsd_pilot_est.sv",
     "rtl/bsd_packer.sv",

@@ -163,14 +163,14 @@ The findings RV1 to RV11 were raised against the specification once it had repla
    * - RV4
      - Pilot and plain frame lengths 1.7 to 2.4% apart both fit the 6.25% window when the samples per symbol are off S by more than about 1%
      - medium
-     - none: the pilot flag comes from the interval alone and the PLS code is not decoded; the supported offset is stated as 0.85% either side of S (plan 4.5)
-     - lane bench ``period`` (cases ``period_short`` and ``period_long``), a listed miss: 4 of 8 reports carry the wrong length at 1% off S
+     - the pilot bit of the PLS code is decoded after each peak, and the search skips the lengths of the other parity (plan 4.5, findings RD1 to RD7)
+     - lane bench ``period`` (cases ``period_short`` and ``period_long``, MODCODs 18 and 20, about 1% off S): every report must carry the k sent
      - open
    * - RV5
      - P truncated to 1/256 tu puts the last pilot window of a normal frame up to 127 tu early
      - medium
-     - none in this release: carrying P to 2^-16 tu or computing each position from I and L is not made; the error is stated (plan 4.6)
-     - lane bench ``normal_pilots`` (case ``normal_pilots``), a listed miss: refined angle -46 where windows placed from I and L give -3
+     - every window edge is placed exactly from I and L_k (plan 4.6)
+     - lane bench ``normal_pilots``: the refined angle must equal that of windows placed from I and L_k within 1
      - open
    * - RV6
      - ``rt_valid`` gated with the raw ``rst_n`` can change inside the channelizer's window
@@ -446,3 +446,70 @@ functional pclk budgets, and found no fault there.
      - state them in plan 3.3
      - sign-off pulse width and clock gating in all modes
      - closed: plan 3.3 states the select, the gates and OR with their Vt and the buffering of each input; sign-off ``clocks`` passes 21 of 21 items on top-r8 after the ECO stage
+
+9 Findings on the PLS pilot flag and the symbol period
+======================================================
+
+Plan section 4.5 was changed to decode the pilot bit of the PLS code after
+each peak and to let the tracker's search skip the lengths of the other pilot
+parity, and section 4.6 to carry P to 2^-16 tu. A reviewer who had only the
+requirements and the changed plan worked cases through the first version of
+that text with short scripts, and raised the findings RD1 to RD6 below. The
+reviewer found no fault in the weights, the sign convention (a noiseless SOF
+and PLS code gave the right flag at S = 2 to 6 in both modes and at carrier
+offsets up to 110/256), the width of F, gaps in ``probe_valid``, low SNR at
+zero offset, or the search timing. RD7 came from the sweep of the reference
+model that the revised text asked for (plan 4.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RD1
+     - Reading all S samples of each symbol of pairs 2 to 15 gives the wrong flag at 1% off S with pulse shaping: short 16APSK with pilots at S = 2, 1% short, 14 dB, was read as plain in 21 of 30 frames at MODCOD 20 and 9 of 30 at MODCOD 18 (none at MODCOD 19, the one the cases used), and S = 3 to 6 failed too
+     - high
+     - only the samples within h = floor((S - 1) / 2) of the peak's phase and only pairs 2 to 11 are read; the supported offset is stated from a sweep; the period cases use MODCODs 18 and 20
+     - lane bench ``period``; the sweep of plan 4.5
+     - open
+   * - RD2
+     - With the PLS samples missing, F is zero and the flag read as plain, so the search takes the plain length of every pair with pilots (k = 15 at S = 2 reported as k = 14)
+     - medium
+     - a third flag value, unknown, with which the search tries every k
+     - case ``weak_sof`` (probes 2, 3 and 9 read the flag as unknown, plan 7.2)
+     - open
+   * - RD3
+     - A count started when ARMED stores a peak, 19 cycles after the peak event, misses pairs 2 to 5 at S = 2
+     - medium
+     - the count starts at the peak event; a later peak event drops it
+     - lane bench (the model and the RTL compared on every case)
+     - open
+   * - RD4
+     - The end of the count was one cycle early against section 4.6's convention, so the model and the RTL could differ near F = 0
+     - low
+     - the count ends when the product at stage c+2 has the sample time t0 + 25 S step
+     - lane bench
+     - open
+   * - RD5
+     - "Less than one tu early" was not exact: after the floor, a window edge can be one tu early, and 9 of the 22 blocks of ``normal_pilots`` are
+     - low
+     - every window edge is now placed exactly from I and L_k (plan 4.6), and the period P is no longer used
+     - lane bench ``normal_pilots`` (the refined angle against windows placed from I and L_k)
+     - open
+   * - RD6
+     - A 25-bit quotient in the divider's sequence would not fit in the estimator's 54-cycle report delay
+     - low
+     - P is no longer used: the divider gives I / L_k as a whole part and a remainder in 5 steps after the rate, and each window edge is then computed exactly in the background (32 cycles an edge), so the report delay stays at 54 cycles and the plan's 77 cycles in all stand
+     - lane bench (report cycles against the model)
+     - open
+   * - RD7
+     - The sweep of plan 4.5 found about 0.4% of searches reading a wrong flag at every offset, zero included, mostly after a later peak of the same hypothesis inside the PLHEADER (symbols 64, 74 or 88 of some PLS codes) replaced the stored peak; a wrong flag then forces the other length of the pair
+     - medium
+     - none in this release: the rate is stated in plan 4.5
+     - the sweep of plan 4.5 (not a committed test)
+     - open

@@ -640,38 +640,87 @@ LOCKED      a peak of the locked hypothesis whose interval from the last
 A peak that arrives while the search runs is dropped. The tracker may be
 re-encoded by synthesis.
 
-The pilot flag of k comes from the interval alone, because the PLS code is
-not decoded. A plain frame of length L_k is read as the frame with pilots
-when the samples per symbol exceed S (1 + dL / 2 L_k), and a frame with
-pilots is read as the plain one below S (1 - dL / 2 L_(k+1)), where dL is
-L_(k+1) - L_k. Short 16APSK (4140 and 4212 symbols) gives the narrowest
-bounds, so the supported offset of the samples per symbol is 0.85% either
-side of S. The other pairs allow 0.96% to 1.19%.
+The pilot flag of each stored peak comes from the PLS code that follows its
+SOF, so that the tracker can tell a plain frame from the one with pilots when
+both lengths fit the window. The PLS code (ETSI EN 302 307-1, section 5.5.2.4)
+sends each bit y_i of the (32, 6) code twice, as y_i and y_i XOR b_7, where
+b_7 is the pilot bit of TYPE, and the 64 symbols are scrambled with the
+sequence given there (0x719D83C953422DFA, first bit first). PLHEADER symbol m
+counts from 0 at the first SOF symbol, so pair i of the PLS code is symbols
+26 + 2i and 27 + 2i. The differential product of symbol 27 + 2i with symbol
+26 + 2i is therefore j (-1)^b_7 w_i at zero offset, where w_i is +1 when the
+two scrambling bits of the pair are equal and -1 otherwise.
 
-The lane test ``period`` runs the cases ``period_short`` and ``period_long``.
-Plain frames sent 1.00% long are read as k = 13 and frames with pilots sent
-1.00% short as k = 12, so 4 of the 8 reports carry the wrong length, and the
-test is kept as a listed miss. The frames of both cases, short 16APSK without
-and with pilots about 1% off S = 2, are listed below.
+The flag unit starts a count at every peak event that reaches the tracker in
+IDLE or ARMED, in that cycle, before the peak's search has ended. A later
+peak event starts a new count and drops the running one, whose peak the new
+one replaces in either state. From the peak it takes the hypothesis, its spacing S, its correlation (C_I, C_Q)
+and t0 = T_peak - 10 step, the sample time of the peak. The peak falls on the
+first sample of SOF symbol 25 in a noiseless stream, and at 1% off S a later
+symbol drifts by a sample within a few tens of symbols, so the count reads
+only the samples near the peak's phase and only the early pairs. Symbol m is
+read at the sample times t0 + ((m - 25) S + u) step for u = -h to h, where h
+= floor((S - 1) / 2), which is one sample at S = 2, three at S = 3 and 4, and
+five at S = 5 and 6. For the pairs i = 2 to 11, each valid product of that
+hypothesis from a sample of symbol 27 + 2i is added with the weight w_i as
+
+  F_I += w_i P_Q,  F_Q += -w_i P_I
+
+which is the correlator's rule for an odd symbol (section 4.3). The weights
+for i = 2 to 11 are listed below, in order.
+
+  ``+ - - - + - - + + +``
+
+F_I and F_Q are 12-bit signed and start at zero. The count ends in the cycle
+in which the product at stage c+2 has the sample time t0 + 25 S step, which
+is after every product that it reads. The flag then takes one of three
+values, judged on the larger component of C:
+
+* if ``|C_I| >= |C_Q|``, pilots when F_I and C_I have opposite signs, plain
+  when they have the same sign, and unknown when F_I or C_I is zero;
+* otherwise the same rule on F_Q and C_Q.
+
+When the count ends, the flag is kept as the stored peak's flag if the peak
+that started it is then the tracker's stored peak, and discarded otherwise.
+In ARMED, the search at the next peak skips every k whose pilot bit (k odd)
+differs from the stored peak's flag, and tries every k when that flag is
+unknown or not yet set. LOCKED keeps its k and does not read the flag. A
+frame whose PLS samples are missing (``probe_valid`` low) therefore reads as
+unknown, and its length comes from the interval alone as in the plain search.
+
+A model run over every MODCOD with and without pilots in both frame sizes,
+S = 2 to 6 in both modes, the pulse shaping of the test cases, no noise or
+14 dB, carrier offsets up to 8/256 and any sampling phase gave no wrong flag
+for a peak on its own SOF while the samples per symbol were within 0.5% of S
+(85,468 frames), so the supported offset is 0.5% either side of S. At 0.75%
+to 1.25% off S, 8 of 102,251 such flags were wrong. Counted at the search,
+with every cause, about 0.4% of searches read a wrong flag at any offset,
+zero included. Most of them follow a later peak of the same hypothesis inside
+the PLHEADER (at symbols 64, 74 or 88 of some PLS codes), which replaces the
+stored peak, so that its flag is the one read. This is not corrected in this
+release.
+
+The lane test ``period`` runs the cases ``period_short`` and ``period_long``,
+short 16APSK without and with pilots about 1% off S = 2, which both lengths of
+the pair fit. Every report must carry the k sent. The frames are listed below.
 
 ================  =====  ======  ================  =============  ==========
-Case              Probe  k sent  Cycles per frame  Offset from S  k reported
+Case              Probe  k sent  Cycles per frame  Offset from S  k expected
 ================  =====  ======  ================  =============  ==========
 ``period_short``  0      12      8197              -1.0024%       12, 12
-``period_short``  1      13      8340              -0.9972%       12, 12
-``period_long``   0      12      8363              +1.0024%       13, 13
+``period_short``  1      13      8340              -0.9972%       13, 13
+``period_long``   0      12      8363              +1.0024%       12, 12
 ``period_long``   1      13      8508              +0.9972%       13, 13
 ================  =====  ======  ================  =============  ==========
 
 4.6 Estimator
 -------------
 
-``bsd_pilot_est`` turns tracker events into reports. It holds one sequential
-restoring divider, which gives
+``bsd_pilot_est`` turns tracker events into reports. Its sequential
+restoring divider gives
 
-* the symbol rate ``R = min(floor(L_k 2^17 / I), 65535)``, in units of
-  2.25 GHz / 2^17 (17.166 kBd), and
-* the symbol period ``P = floor(256 I / L_k)``, in units of 1/256 tu.
+the symbol rate ``R = min(floor(L_k 2^17 / I), 65535)``, in units of
+2.25 GHz / 2^17 (17.166 kBd).
 
 The center offset is an angle in 1/256 turn per S samples, computed from a
 vector (x, y) by the sequence below, with all values signed.
@@ -691,10 +740,14 @@ at the pins at ``t0 = T_peak - 10 step``. Pilot block j (j < J_k) starts at
 symbol s_j = 90 + 1440 (j + 1) + 36 j of the frame, and a valid product of a
 sample at time t is added when
 
-  t0 + floor((s_j - 25) P / 256) + S step <= t < t0 + floor((s_j + 11) P / 256)
+  t0 + floor((s_j - 25) I / L_k) + S step <= t < t0 + floor((s_j + 11) I / L_k)
 
-for some j. A product at stage c+2 belongs to the sample time
-``lane time - 2 step``. The accumulators are 16-bit signed.
+for some j, where I and L_k are those of the event that started the frame.
+Each window edge is exact, so the symbol period is never rounded. The first
+window opens more than 1,500 symbols after the peak, and later ones 1,476
+symbols apart, which leaves the estimator time to compute each edge in turn.
+A product at stage c+2 belongs to the sample time ``lane time - 2 step``. The
+accumulators are 16-bit signed.
 
 On a frame event the estimator sends a refined report (kind 1). Its rate is
 ``(R_prev + R_new + 1) >> 1``, where R_prev is the rate of the previous report
@@ -705,20 +758,19 @@ restart from the new peak.
 
 A restart lets a report whose event the estimator has already accepted
 finish, with the fields captured at its peak, so no report is lost at a rate
-switch or a retarget. A probe's tracker and pilot windows return to idle, and
-its correlators restart
-their fill count, when ``cfg_enable``, ``cfg_record``, ``cfg_center``,
-``cfg_spacing`` or ``cfg_rate_mode`` of that probe changes.
+switch or a retarget. A probe's tracker and pilot windows return to idle,
+and its flag unit and its correlators restart, when ``cfg_enable``,
+``cfg_record``, ``cfg_center``, ``cfg_spacing`` or ``cfg_rate_mode`` of that
+probe changes.
 
-Because P is truncated to 1/256 tu, pilot block j is placed up to
-(s_j - 25)/256 tu early, which is 127 tu for the last block of a normal
-frame. At S = 2 in wide mode this is 63 of the block's 72 samples. In the
-case ``normal_pilots`` (normal QPSK with pilots, I = 133,258 tu, P = 1024/256
-tu against 1024.99/256) the last window starts 126 tu early. With samples only
-around the SOFs and the last block, the refined angle is -46, where windows
-placed from I and L_k give -3. The lane test ``normal_pilots`` therefore fails
-and is kept as a listed miss. The fix, which carries P to 2^-16 tu or computes
-each position from I and L_k, is not made in this release.
+Edges placed from a symbol period truncated to 1/256 tu would fall up to 127
+tu early at the last block of a normal frame, which at S = 2 in wide mode is
+63 of the block's 72 samples, and a period carried to 2^-16 tu still leaves an
+edge one tu early, which moves it by one sample. The case ``normal_pilots``
+(normal QPSK with pilots, I = 133,258 tu, 1024.99/256 tu a symbol) has samples
+only around the SOFs and the last pilot block, so its refined angle depends
+on that block's window alone.
+
 
 4.7 Packer and link
 -------------------
@@ -917,6 +969,18 @@ Peak hold-off            After a peak at sample c, samples c+1 to c+32 are not
 Tracker events           Confirm and frame events leave the tracker 19 cycles
                          after the peak event, and reports reach the packer 58
                          cycles later, 77 cycles in all.
+Flag count               A count starts in the cycle in which a peak event
+                         reaches the tracker in IDLE or ARMED, also for a
+                         peak that then confirms. A count started in LOCKED,
+                         if any, is never read. Peaks of one probe are at
+                         least 33 cycles apart, so none reaches the tracker
+                         while a search runs.
+Flag read                A search reads the stored peak's flag in the cycle in
+                         which the next peak reaches the tracker. The count
+                         has ended when T_peak - 2 step of the next peak is
+                         at least t0 + 25 S step of the stored peak, and the
+                         flag reads as unknown otherwise. No legal length is
+                         that short, so this changes no report.
 Miss                     Counted in the first cycle in which the lane time is
                          later than last + E_k + (E_k >> 4). The pilot windows
                          stay on the last peak that gave an event.
@@ -941,7 +1005,32 @@ Order in one cycle       The scheduler reads the active table before the
 7.2 Test cases
 --------------
 
-The generated PLHEADER uses the pi/2-BPSK mapping of section 4.3.
+Each generated PLHEADER holds the SOF and the PLS code of its frame, both
+sent with the pi/2-BPSK mapping of section 4.3. The PLS code is built as ETSI
+EN 302 307-1 (section 5.5.2.4) gives it, from the MODCOD in b_1 to b_5 (most
+significant bit first), the frame size bit b_6 (1 for short frames) and the
+pilot bit b_7 (1 for frames with pilots). Apart from ``period_short`` and
+``period_long``, every frame carries the MODCOD of code rate 3/4 in its
+constellation, as listed below. Frames of k = 14 are short 32APSK, and no
+case sends a dummy frame (MODCOD 0).
+
+=============  ======  =========
+Constellation  MODCOD  Code rate
+=============  ======  =========
+QPSK           7       3/4
+8PSK           14      3/4
+16APSK         19      3/4
+32APSK         24      3/4
+=============  ======  =========
+
+In ``period_short`` and ``period_long``, probe 0 sends MODCOD 18 (16APSK 2/3)
+and probe 1 sends MODCOD 20 (16APSK 5/6). A count over every sample of pairs 2
+to 15 read the pilot bit of these two codes wrongly in 46 of 91 model frames
+1% short of S = 2 at 14 dB, against 2 of 55 for MODCOD 19, so the cases use
+them.
+
+The generator draws 64 random bits for every header and discards them, so
+that every other draw of a case keeps its place in the random stream.
 
 The cases with frames use T = 15, the default. At T = 12 the model finds a
 false peak about once in 400 cycles of QPSK data at 2 samples per symbol, and a
@@ -990,8 +1079,12 @@ Case                Cycles   Reports  Commands  Content
 ``normal_pilots``   135,000  2        1         lane 0, normal QPSK with pilots at
                                                 S = 2, samples only around each SOF and
                                                 the last pilot block
-``noise_default``   65,536   5        5         Gaussian noise of sigma = 40 per
+``noise_default``   65,536   4        4         Gaussian noise of sigma = 40 per
                                                 component on 16 probes, T = 15
+``locked_miss``     39,900   48       48        16 probes, short 32APSK with pilots at
+                                                S = 2, the SOFs of frames 2 and 4
+                                                missing, samples only around each SOF
+                                                and pilot block
 ==================  =======  =======  ========  ==========================================
 
 The lane testbench runs the cases in the runs listed below. Its bench list is
@@ -1014,18 +1107,57 @@ Lane run            Cases
 ``retarget``        ``sof_basic``
 ==================  ======================================================
 
-In ``weak_sof`` and ``narrow_pilots`` a probe delivers samples from the start
-up to its first SOF, and after that only from 160 cycles before each SOF and
-pilot block to 40 cycles after its end. ``normal_pilots`` is gated the same
-way around each SOF and the last pilot block of each frame.
+The top testbench runs ``locked_miss`` after ``narrow_pilots`` in its run
+``narrow_pilots``, because its bench list is full as well.
+
+In ``weak_sof``, ``narrow_pilots`` and ``locked_miss`` a probe delivers
+samples from the start up to its first SOF, and after that only from 160
+cycles before each SOF and pilot block to 40 cycles after its end.
+``normal_pilots`` is gated the same way around each SOF and the last pilot
+block of each frame.
+
+At S = 2 the 40 cycles after a SOF hold PLHEADER symbols up to 45, so the flag
+unit reads pairs 2 to 9 of a gated frame and finds pairs 10 and 11 missing.
+Every confirming search in ``narrow_pilots``, ``normal_pilots`` and
+``locked_miss`` reads the flag as pilots from those pairs, and 13 probes of
+``weak_sof`` read it as plain. On probes 2, 3 and 9 of ``weak_sof`` the
+stored peak lies 36 cycles after the peak time of the first SOF, where the
+gated window ends, and none of its PLS samples is valid. These three searches
+read the flag as unknown and take the length from the interval alone, so the
+case covers a frame whose PLS code is missing.
+
+In ``sof_standard`` the flag sums are exact. The confirming search of probe 0
+(S = 2, no pilots) reads F = (10, 0), one sample of each pair, and that of
+probe 1 (S = 3, with pilots) reads F = (-20, 0). In this held stream the first
+of the three samples read of each symbol still holds the symbol before it,
+and those ten products cancel.
+
+In ``period_short`` and ``period_long`` the model reports the k sent in all
+eight reports. The search that confirms each probe reads the flag of the
+stored peak given below. The margin is smallest on probe 1 of
+``period_short``, where F_I is -5.
+
+================  =====  ======  ======  ========  =========  ======
+Case              Probe  k sent  MODCOD  C         F          Flag
+================  =====  ======  ======  ========  =========  ======
+``period_short``  0      12      18      (27, -3)  (9, 2)     plain
+``period_short``  1      13      20      (27, -1)  (-5, -1)   pilots
+``period_long``   0      12      18      (30, 2)   (8, -1)    plain
+``period_long``   1      13      20      (26, 4)   (-6, 1)    pilots
+================  =====  ======  ======  ========  =========  ======
+
+In ``normal_pilots`` the refined report places the last pilot window at
+130,134 to 130,275 tu after t0, and its angle is -2. The data is drawn so
+that this angle changes when every window moves by one sample, to -3 when
+earlier and to -1 when later.
 
 In ``noise_default`` the 16 probes carry complex Gaussian noise of sigma = 40
 per component for 65,536 cycles, which gives 1,040,400 probe cycles after the
 first 511 products. At the default T = 15 the model finds 410 false peaks in
 them, or 394 per million probe cycles (95% Poisson interval 357 to 434).
-Five pairs of false peaks fell a legal length apart and confirmed, which gave
-5 reports and 5 retune commands (4.8 per million probe cycles, interval 1.6
-to 11.2). Peaks are not visible at the lane's ports, so the peak count is the
+Four pairs of false peaks fell a legal length apart and confirmed, which gave
+4 reports and 4 retune commands (3.8 per million probe cycles, interval 1.0
+to 9.8). Peaks are not visible at the lane's ports, so the peak count is the
 model's. The lane testbench matches the RTL's reports to the model's, which
 covers the one report of lane 0.
 
@@ -1050,6 +1182,15 @@ At S = 5 and 6 the correlation can reach a second, higher maximum within the
 hold-off after a peak. The lane testbench checks the peak latency against the
 first maximum before each time stamp, so the generator redraws such data in
 the last three cases.
+
+In ``locked_miss`` every probe carries short 32APSK with pilots (k = 15, the
+last length that a frame check tries) at S = 2, and the SOFs of frames 2 and
+4 are missing. Each costs one miss while locked. The frame event of frame 3
+clears the count, so the tracker stays locked and sends frame events for
+frames 3 and 5, and every report must leave as a retune command. The lead of
+11,520 tu makes each command due about 900 cycles after its report, and the
+first SOFs lie 240 cycles apart, so that a commit fits between the table
+writes of two probes.
 
 Each case has the files below. Every file starts with a comment line.
 

@@ -30,6 +30,14 @@ FRAME_LENGTHS = [32490, 33282, 21690, 22194, 16290, 16686, 13050, 13338,
 PILOT_BLOCKS = {1: 22, 3: 14, 5: 11, 7: 8, 9: 5, 11: 3, 13: 2, 15: 2}
 INTERVAL_LIMIT = 1 << 20
 
+# ---- flag unit, PLS pairs 2 to 11
+PAIR_WEIGHTS = "+---+--+++"
+FIRST_PAIR = 2
+FLAG_END = 25
+FLAG_WIDTH = 12
+PRODUCT_STAGE = 2
+PLAIN, PILOTS, UNKNOWN = 0, 1, None
+
 # ---- estimator and slot constants
 CORDIC_STEPS = [512, 302, 160, 81, 41, 20, 10, 5]
 SLOT_FACTOR = [{2: 64, 3: 43, 4: 32, 5: 26, 6: 21},
@@ -47,6 +55,11 @@ def signed32(value):
 def wrap16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
+
+
+def wrap_signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
 
 
 def tap_signs():
@@ -236,10 +249,6 @@ def symbol_rate(length, interval):
     return min((length << 17) // interval, 65535)
 
 
-def symbol_period(length, interval):
-    return (interval << 8) // length
-
-
 # ============================================================================
 # Frame tracker and estimator
 # ============================================================================
@@ -296,6 +305,8 @@ class ProbeChain:
         self.misses = 0
         self.previous_rate = 0
         self.window = None
+        self.counted = None
+        self.flags = []
         self.events = []
         self.reports = []
 
@@ -303,17 +314,63 @@ class ProbeChain:
     def expected_interval(self, k, spacing):
         return FRAME_LENGTHS[k] * spacing * self.config.step
 
-    def search(self, interval, spacing):
+    def search(self, interval, spacing, pilots=UNKNOWN):
         if interval >= INTERVAL_LIMIT:
             return None
         best_k, best_error = None, None
         for k in range(len(FRAME_LENGTHS)):
+            if pilots is not UNKNOWN and k % 2 != pilots:
+                continue
             error = abs(interval - self.expected_interval(k, spacing))
             if best_error is None or error < best_error:
                 best_k, best_error = k, error
         if best_error <= self.expected_interval(best_k, spacing) >> 4:
             return best_k
         return None
+
+    # flag unit
+    def flag_sums(self, peak):
+        """F_I and F_Q over PLS pairs 2 to 11 after the peak's SOF."""
+        spacing = peak.spacing
+        half = (spacing - 1) // 2
+        first = peak.sample_cycle
+        last = min(first + FLAG_END * spacing, self.num_cycles)
+
+        # samples from t0 on, read only near the start of each odd symbol
+        offset = np.arange(last - first)
+        weight = np.zeros(len(offset), dtype=np.int64)
+        for n, mark in enumerate(PAIR_WEIGHTS):
+            middle = (2 + 2 * (FIRST_PAIR + n)) * spacing
+            weight[np.abs(offset - middle) <= half] = 1 if mark == "+" else -1
+        weight *= self.valid[first:last]
+
+        data = self.datapath[peak.hypothesis]
+        flag_i = int((weight * data["product_q"][first:last]).sum())
+        flag_q = -int((weight * data["product_i"][first:last]).sum())
+        return wrap_signed(flag_i, FLAG_WIDTH), wrap_signed(flag_q, FLAG_WIDTH)
+
+    def pilot_flag(self, peak):
+        flag_i, flag_q = self.flag_sums(peak)
+        if abs(peak.correlation_i) >= abs(peak.correlation_q):
+            flag, reference = flag_i, peak.correlation_i
+        else:
+            flag, reference = flag_q, peak.correlation_q
+        if flag == 0 or reference == 0:
+            return UNKNOWN
+        return PILOTS if (flag > 0) != (reference > 0) else PLAIN
+
+    def stored_flag(self, peak):
+        # Read in the cycle in which the next peak arrives. The stored
+        # peak's count must be the last one started and must have ended.
+        stored = self.stored
+        if stored is None or self.counted is not stored:
+            return UNKNOWN
+        step = self.config.step
+        t0 = (stored.time - PEAK_LATENCY * step) & MASK32
+        reached = signed32(peak.time - PRODUCT_STAGE * step - t0)
+        if reached < FLAG_END * stored.spacing * step:
+            return UNKNOWN
+        return self.pilot_flag(stored)
 
     def miss_cycle(self):
         limit = (self.last + self.expected + self.tolerance) & MASK32
@@ -344,6 +401,13 @@ class ProbeChain:
         arrival = peak.event_cycle + 1
         if self.state == LOCKED:
             self.run_misses(arrival)
+
+        # Every peak that reaches the tracker in IDLE or ARMED starts a new
+        # count, which drops the running one.
+        if self.state != LOCKED:
+            pilots = self.stored_flag(peak)
+            self.counted = peak
+
         if arrival <= self.busy_until:
             return
         if self.state == IDLE:
@@ -355,7 +419,8 @@ class ProbeChain:
                 return
             interval = (peak.time - self.stored.time) & MASK32
             self.busy_until = arrival + TRACK_LATENCY - 1
-            k = self.search(interval, peak.spacing)
+            self.flags.append((self.stored, pilots))
+            k = self.search(interval, peak.spacing, pilots)
             if k is None:
                 self.stored = peak
                 return
@@ -375,18 +440,15 @@ class ProbeChain:
                                 k, interval))
 
     # estimator
-    def symbol_period(self, length, interval):
-        return symbol_period(length, interval)
-
-    def pilot_window(self, block, period, spacing):
+    def pilot_window(self, block, interval, length, spacing):
         """Times of the products summed for one pilot block, in tu after t0."""
         symbol = pilot_start(block)
-        low = ((symbol - 25) * period >> 8) + spacing * self.config.step
-        high = (symbol + 11) * period >> 8
+        low = (symbol - 25) * interval // length + spacing * self.config.step
+        high = (symbol + 11) * interval // length
         return low, high
 
     def pilot_sum(self, window, stop_cycle):
-        start_cycle, hypothesis, t0, period, spacing, k = window
+        start_cycle, hypothesis, t0, interval, length, spacing, k = window
         blocks = PILOT_BLOCKS.get(k, 0)
         if blocks == 0:
             return 0, 0, 0
@@ -402,7 +464,7 @@ class ProbeChain:
         offset = np.where(offset >= 1 << 31, offset - (1 << 32), offset)
         inside = np.zeros(len(cycles), dtype=bool)
         for j in range(blocks):
-            low, high = self.pilot_window(j, period, spacing)
+            low, high = self.pilot_window(j, interval, length, spacing)
             inside |= (offset >= low) & (offset < high)
         inside &= valid
         total_i = int(data["product_i"][first:last][inside].sum())
@@ -425,9 +487,8 @@ class ProbeChain:
                 angle = cordic_angle(total_i, total_q)
             self.previous_rate = rate
             t0 = (peak.time - PEAK_LATENCY * config.step) & MASK32
-            self.window = (cycle, peak.hypothesis, t0,
-                           self.symbol_period(length, interval), peak.spacing,
-                           k)
+            self.window = (cycle, peak.hypothesis, t0, interval, length,
+                           peak.spacing, k)
             self.reports.append(Report(
                 self.probe & 1, mode=config.rate_mode, kind=kind, length=k,
                 spacing=peak.spacing, angle=angle, rate=rate,

@@ -14,6 +14,9 @@ module bsd_frame_track (
   input  logic [7:0]  peak_i,
   input  logic [7:0]  peak_q,
   input  logic [31:0] peak_time,
+  input  logic        flag_known,
+  input  logic        flag_pilots,
+  output logic        flag_start,
   output logic        event_valid,
   output logic        event_kind,
   output logic [3:0]  event_length,
@@ -92,6 +95,8 @@ module bsd_frame_track (
   logic        stage3_valid;
   logic        stage3_last;
   logic [3:0]  stage3_index;
+  logic        search_known;
+  logic        search_pilots;
   logic        in_tolerance;
   logic        allowed;
   logic        better;
@@ -125,6 +130,10 @@ module bsd_frame_track (
   assign start_check  = (state == LOCKED) & peak_valid & same_hyp & ~miss_due;
   assign capture      = peak_valid & same_hyp & ((state == ARMED) | (state == LOCKED));
   assign issue        = start_search | start_check | (stage1_valid & ~stage1_last);
+
+  // The flag unit starts a count at every peak that reaches IDLE or ARMED,
+  // the searched ones included.
+  assign flag_start = store_new | start_search;
 
   // ---------------------------------------------------------------- state
   always_ff @(posedge clk) begin
@@ -291,9 +300,19 @@ module bsd_frame_track (
 
   // ---------------------------------------------------------------- best match
   // Strictly smaller errors replace the best, so the lowest k wins a tie.
+  // The stored peak's flag is taken as the search starts, because the new
+  // peak restarts the flag unit in that cycle. A known flag limits the
+  // search to the lengths of its pilot bit.
   assign in_tolerance = ~interval_over & (stage3_error <= {4'd0, stage3_tolerance});
-  assign allowed      = (state == SEARCH) | (stage3_index == best_index);
+  assign allowed      = (state == SEARCH) ? (~search_known | (stage3_index[0] == search_pilots)) : (stage3_index == best_index);
   assign better       = ~found | (stage3_error < best_error);
+
+  always_ff @(posedge clk) begin
+    if (start_search) begin
+      search_known  <= flag_known;
+      search_pilots <= flag_pilots;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start_search | start_check) begin

@@ -118,6 +118,10 @@ module bsd_lane #(
     logic [7:0]           peak_record;
     logic [15:0]          peak_center;
 
+    logic                 flag_start;
+    logic                 flag_known;
+    logic                 flag_pilots;
+
     logic                 event_valid;
     logic                 event_kind;
     logic [3:0]           event_length;
@@ -243,6 +247,25 @@ module bsd_lane #(
       end
     end
 
+    // pilot flag of the stored peak
+    bsd_pls_flag #(
+      .NUM_HYP (NUM_HYP)
+    ) u_pls_flag (
+      .clk          (clk),
+      .rst_sync_n   (rst_sync_n),
+      .restart      (restart),
+      .start        (flag_start),
+      .peak_hyp     (peak_hyp),
+      .peak_spacing (peak_spacing),
+      .peak_i       (peak_i),
+      .peak_q       (peak_q),
+      .prod_valid   (prod_valid),
+      .prod_i       (prod_i),
+      .prod_q       (prod_q),
+      .flag_known   (flag_known),
+      .flag_pilots  (flag_pilots)
+    );
+
     // frame tracker
     bsd_frame_track u_frame_track (
       .clk            (clk),
@@ -256,6 +279,9 @@ module bsd_lane #(
       .peak_i         (peak_i),
       .peak_q         (peak_q),
       .peak_time      (peak_time),
+      .flag_known     (flag_known),
+      .flag_pilots    (flag_pilots),
+      .flag_start     (flag_start),
       .event_valid    (event_valid),
       .event_kind     (event_kind),
       .event_length   (event_length),

@@ -76,11 +76,20 @@ module bsd_pilot_est #(
     endcase
   endfunction
 
-  // Pilot block j covers symbols 1505 + 1476 j to 1541 + 1476 j after the
-  // start of frame, each scaled by the symbol period P.
-  localparam logic [10:0] START_SYMBOLS = 11'd1505;
-  localparam logic [10:0] END_SYMBOLS   = 11'd1541;
-  localparam logic [10:0] BLOCK_SYMBOLS = 11'd1476;
+  // Window j spans symbols 1505 + 1476 j to 1541 + 1476 j after the last
+  // symbol of the SOF.
+  localparam logic [14:0] FIRST_SYMBOLS  = 15'd1505;
+  localparam logic [14:0] WINDOW_SYMBOLS = 15'd36;
+  localparam logic [14:0] GAP_SYMBOLS    = 15'd1440;
+
+  // quotient bits of R and of I / L
+  localparam logic [4:0] RATE_BITS   = 5'd16;
+  localparam logic [4:0] PERIOD_BITS = 5'd5;
+
+  // Each edge takes two steps for each of the 15 bits of x, then one to
+  // add the last carry and one to add the offset.
+  localparam logic [4:0] CARRY_STEP  = 5'd30;
+  localparam logic [4:0] OFFSET_STEP = 5'd31;
 
   // Edges from taking an event to its report. With the tracker's search this
   // fixes the delay from peak event to packer write at 77 cycles.
@@ -91,7 +100,6 @@ module bsd_pilot_est #(
     RATE,
     SETUP,
     PERIOD,
-    PILOT,
     WAIT
   } est_state_t;
 
@@ -141,23 +149,29 @@ module bsd_pilot_est #(
   logic        rotating;
   logic        y_positive;
 
-  // pilot window positions
-  logic [3:0]  horner_step;
-  logic        horner_bit_start;
-  logic        horner_bit_end;
-  logic        horner_bit_block;
-  logic        horner_shift;
-  logic        horner_offset;
-  logic [27:0] start_offset;
-  logic [27:0] end_offset;
-  logic [27:0] start_position;
-  logic [27:0] end_position;
-  logic [22:0] block_step;
-  logic [27:0] start_base;
-  logic [27:0] end_base;
-  logic [27:0] start_operand;
-  logic [27:0] end_operand;
-  logic [22:0] block_operand;
+  // pilot window edges
+  logic [4:0]  symbol_whole;
+  logic [15:0] symbol_rest;
+  logic [15:0] held_length;
+  logic        edge_start;
+  logic        edge_busy;
+  logic        edge_end;
+  logic [4:0]  edge_step;
+  logic        edge_offset;
+  logic        edge_done;
+  logic [14:0] edge_symbols;
+  logic        edge_bit;
+  logic [19:0] edge_quotient;
+  logic [16:0] edge_remainder;
+  logic [1:0]  edge_carry;
+  logic signed [17:0] less_one;
+  logic signed [17:0] less_two;
+  logic        above_one;
+  logic        above_two;
+  logic [19:0] start_offset;
+  logic [19:0] end_offset;
+  logic [19:0] start_position;
+  logic [19:0] end_position;
   logic [4:0]  window_index;
   logic        pilot_active;
   logic        step_hold;
@@ -186,19 +200,18 @@ module bsd_pilot_est #(
   // ---------------------------------------------------------------- sequence
   // A restart lets an accepted event finish its report, because that report
   // was measured before the change and would otherwise be lost at a rate
-  // switch. It only stops the pilot windows.
+  // switch. It only stops the pilot windows and their edge steps.
   always_ff @(posedge clk) begin
     if (~rst_sync_n) begin
-      state         <= IDLE;
-      rpt_valid     <= 1'b0;
-      pilot_active  <= 1'b0;
-      step_hold     <= 1'b0;
-      rotating      <= 1'b0;
-      horner_shift  <= 1'b0;
-      horner_offset <= 1'b0;
+      state        <= IDLE;
+      rpt_valid    <= 1'b0;
+      pilot_active <= 1'b0;
+      edge_busy    <= 1'b0;
+      step_hold    <= 1'b0;
+      rotating     <= 1'b0;
     end else begin
       rpt_valid <= 1'b0;
-      step_hold <= window_advance;
+      step_hold <= edge_busy;
 
       if (accept) begin
         rotating <= 1'b1;
@@ -209,8 +222,7 @@ module bsd_pilot_est #(
       case (state)
         IDLE: begin
           if (accept) begin
-            state        <= RATE;
-            pilot_active <= 1'b0;
+            state <= RATE;
           end
         end
 
@@ -226,21 +238,7 @@ module bsd_pilot_est #(
 
         PERIOD: begin
           if (divide_last) begin
-            state        <= PILOT;
-            horner_shift <= 1'b1;
-          end
-        end
-
-        PILOT: begin
-          if (horner_shift & (horner_step == 4'd10)) begin
-            horner_shift  <= 1'b0;
-            horner_offset <= 1'b1;
-          end
-          if (horner_offset) begin
-            horner_offset <= 1'b0;
-            state         <= WAIT;
-            pilot_active  <= 1'b1;
-            step_hold     <= 1'b1;
+            state <= WAIT;
           end
         end
 
@@ -256,8 +254,16 @@ module bsd_pilot_est #(
         end
       endcase
 
-      if (restart) begin
+      if (edge_start) begin
+        edge_busy <= 1'b1;
+      end else if (edge_done) begin
+        edge_busy    <= 1'b0;
+        pilot_active <= 1'b1;
+      end
+
+      if (accept | restart) begin
         pilot_active <= 1'b0;
+        edge_busy    <= 1'b0;
       end
     end
   end
@@ -295,11 +301,13 @@ module bsd_pilot_est #(
   assign pilot_blocks = pilot_blocks_of(report_length);
 
   // ---------------------------------------------------------------- divider
-  // One restoring divider serves R = L 2^17 / I and then P = 256 I / L. Step 0
-  // compares the starting remainder with the divisor, and a quotient that
-  // cannot fit 16 bits is forced to all ones.
+  // One restoring divider serves R = L 2^17 / I in 16 steps and then I / L
+  // in 5. Step 0 compares the starting remainder with the divisor, and a
+  // quotient that cannot fit is forced to all ones. I / L stays below 20 for
+  // every I that the tracker passes. The lower bits of the dividend enter
+  // from the top of the quotient register.
   assign dividing    = (state == RATE) | (state == PERIOD);
-  assign divide_last = dividing & (divide_step == 5'd16);
+  assign divide_last = dividing & (divide_step == ((state == PERIOD) ? PERIOD_BITS : RATE_BITS));
   assign trial       = ((divide_step == 5'd0) ? {1'b0, remainder} : {remainder, quotient[15]})
                      - {1'b0, divisor};
   assign fits        = ~trial[20];
@@ -311,9 +319,9 @@ module bsd_pilot_est #(
       quotient    <= 16'd0;
       divide_step <= 5'd0;
     end else if (state == SETUP) begin
-      remainder   <= {8'd0, report_interval[19:8]};
+      remainder   <= {5'd0, report_interval[19:5]};
       divisor     <= {4'd0, frame_length};
-      quotient    <= {report_interval[7:0], 8'd0};
+      quotient    <= {report_interval[4:0], 11'd0};
       divide_step <= 5'd0;
     end else if (dividing) begin
       divide_step <= divide_step + 5'd1;
@@ -368,63 +376,90 @@ module bsd_pilot_est #(
     end
   end
 
-  // ---------------------------------------------------------------- pilot window positions
-  // Eleven Horner steps on the quotient P form 1505 P, 1541 P and 1476 P,
-  // and a twelfth adds the fixed offsets in 1/256 tu. The constant bits are
-  // registered one step ahead to keep the decode out of the adder cycle.
+  // ---------------------------------------------------------------- pilot window edges
+  // Each edge floor(x I / L) is formed exactly from I = whole L + rest, one
+  // bit of x at a time, most significant first, keeping x I = quotient L +
+  // remainder. A bit takes two steps. The first doubles and adds, the second
+  // brings the remainder below L and holds the carry of 0 to 2 for the next
+  // doubling, so that no step holds more than one adder. The divider keeps
+  // whole, rest and L until the next accepted event.
   always_comb begin
-    start_offset = report_mode ? 28'(-768 * 6) : 28'(-512 * 6);
+    start_offset = report_mode ? 20'(-3 * 6) : 20'(-2 * 6);
     for (int s = 3; s <= 6; s++) begin
       if (report_spacing == 3'(s)) begin
-        start_offset = report_mode ? 28'(-768 * (8 - s)) : 28'(-512 * (8 - s));
+        start_offset = report_mode ? 20'(-3 * (8 - s)) : 20'(-2 * (8 - s));
       end
     end
-    end_offset = report_mode ? 28'(-6144) : 28'(-4096);
+    end_offset = report_mode ? 20'(-24) : 20'(-16);
   end
 
-  always_comb begin
-    if (horner_shift) begin
-      start_operand = horner_bit_start ? {12'd0, quotient} : 28'd0;
-      end_operand   = horner_bit_end ? {12'd0, quotient} : 28'd0;
-    end else if (horner_offset) begin
-      start_operand = start_offset;
-      end_operand   = end_offset;
-    end else begin
-      start_operand = {5'd0, block_step};
-      end_operand   = {5'd0, block_step};
-    end
-  end
+  assign symbol_whole = quotient[4:0];
+  assign symbol_rest  = remainder[15:0];
+  assign held_length  = divisor[15:0];
 
-  assign block_operand = horner_bit_block ? {7'd0, quotient} : 23'd0;
-  assign start_base    = horner_shift ? {start_position[26:0], 1'b0} : start_position;
-  assign end_base      = horner_shift ? {end_position[26:0], 1'b0} : end_position;
+  assign edge_offset = edge_busy & (edge_step == OFFSET_STEP);
+  assign edge_done   = edge_offset & edge_end;
+  assign edge_bit    = edge_symbols[4'd14 - edge_step[4:1]];
 
-  assign window_advance = pilot_active & ~step_hold & past_end & (window_index < pilot_blocks);
+  assign less_one  = signed'({1'b0, edge_remainder} - {2'd0, held_length});
+  assign less_two  = signed'({1'b0, edge_remainder} - {1'b0, held_length, 1'b0});
+  assign above_one = less_one >= 18'sd0;
+  assign above_two = less_two >= 18'sd0;
+
+  assign edge_start = ((state == PERIOD) & divide_last)
+                    | (window_advance & (window_index + 5'd1 < pilot_blocks));
+
+  // step_hold covers the cycle after the edge steps, in which past_end still
+  // compares with the previous end.
+  assign window_advance = pilot_active & ~edge_busy & ~step_hold & past_end & (window_index < pilot_blocks);
 
   always_ff @(posedge clk) begin
-    if ((state == PERIOD) & divide_last) begin
-      start_position <= 28'd0;
-      end_position   <= 28'd0;
-    end else if (horner_shift | horner_offset | window_advance) begin
-      start_position <= start_base + start_operand;
-      end_position   <= end_base + end_operand;
-    end
-    if ((state == PERIOD) & divide_last) begin
-      horner_step      <= 4'd0;
-      horner_bit_start <= START_SYMBOLS[10];
-      horner_bit_end   <= END_SYMBOLS[10];
-      horner_bit_block <= BLOCK_SYMBOLS[10];
-      block_step       <= 23'd0;
-    end else if (horner_shift) begin
-      horner_step <= horner_step + 4'd1;
-      block_step  <= {block_step[21:0], 1'b0} + block_operand;
-      if (horner_step != 4'd10) begin
-        horner_bit_start <= START_SYMBOLS[4'd9 - horner_step];
-        horner_bit_end   <= END_SYMBOLS[4'd9 - horner_step];
-        horner_bit_block <= BLOCK_SYMBOLS[4'd9 - horner_step];
+    if (edge_start | edge_offset) begin
+      edge_step      <= 5'd0;
+      edge_quotient  <= 20'd0;
+      edge_remainder <= 17'd0;
+      edge_carry     <= 2'd0;
+    end else if (edge_busy) begin
+      edge_step <= edge_step + 5'd1;
+      if (edge_step == CARRY_STEP) begin
+        edge_quotient <= edge_quotient + 20'(edge_carry);
+      end else if (~edge_step[0]) begin
+        edge_quotient  <= {edge_quotient[18:0], 1'b0} + 20'({edge_carry, 1'b0})
+                        + (edge_bit ? 20'(symbol_whole) : 20'd0);
+        edge_remainder <= {edge_remainder[15:0], 1'b0} + (edge_bit ? 17'(symbol_rest) : 17'd0);
+      end else if (above_two) begin
+        edge_remainder <= 17'(less_two);
+        edge_carry     <= 2'd2;
+      end else if (above_one) begin
+        edge_remainder <= 17'(less_one);
+        edge_carry     <= 2'd1;
+      end else begin
+        edge_carry <= 2'd0;
       end
     end
-    if (horner_offset) begin
+
+    if (edge_start) begin
+      edge_end <= 1'b0;
+    end else if (edge_offset) begin
+      edge_end <= 1'b1;
+    end
+
+    if ((state == PERIOD) & divide_last) begin
+      edge_symbols <= FIRST_SYMBOLS;
+    end else if (edge_offset) begin
+      edge_symbols <= edge_symbols + (edge_end ? GAP_SYMBOLS : WINDOW_SYMBOLS);
+    end
+
+    // The start edge of a window is written before its end edge. The other
+    // order would reopen the finished window up to the new end for 32 cycles.
+    if (edge_offset & ~edge_end) begin
+      start_position <= edge_quotient + start_offset;
+    end
+    if (edge_done) begin
+      end_position <= edge_quotient + end_offset;
+    end
+
+    if ((state == PERIOD) & divide_last) begin
       window_index <= 5'd0;
     end else if (window_advance) begin
       window_index <= window_index + 5'd1;
@@ -435,9 +470,9 @@ module bsd_pilot_est #(
   // A product at c+2 belongs to the sample time lane_time - 2 step, which
   // the offsets of the window positions already include.
   assign frame_time = lane_time - report_time;
-  assign before_end = relative_time < end_position[27:8];
+  assign before_end = relative_time < end_position;
   assign in_window  = pilot_active & (window_index < pilot_blocks) & ~relative_over
-                    & (relative_time >= start_position[27:8]) & before_end;
+                    & (relative_time >= start_position) & before_end;
 
   always_ff @(posedge clk) begin
     pilot_valid   <= prod_valid & locked;

@@ -39,6 +39,11 @@ module bsd_top_tb;
   // controller's reset synchronizer, three clk_wide cycles at most.
   localparam realtime SYNC_ALLOWANCE  = 3 * 0.888889;
 
+  // Input 1 records that its copy passes while the reports of dr2_burst
+  // land, with a margin for the phase of pclk at the commit.
+  localparam int COPY_FIRST     = 8;
+  localparam int COPY_LAST      = 29;
+
   // report that meets the removal of its probe's entry
   localparam int PROBE_SPACING  = 18;
   localparam int SKIP_BEFORE    = 300;
@@ -1052,7 +1057,9 @@ module bsd_top_tb;
 
   // All probes of all_lanes, committed at the case's commit lines, so that
   // each report is sent when it is due. narrow_pilots runs the same way, but
-  // its probes deliver samples only around SOFs and pilot blocks.
+  // its probes deliver samples only around SOFs and pilot blocks. So does
+  // locked_miss, where every probe loses one SOF while locked, gets the next
+  // and loses the one after, and must report every frame that it gets.
   task automatic test_workload(input string name = "all_lanes", input bit throughput = 1'b1);
     logic [63:0] wanted [MAX_COMMANDS];
     int wanted_line [MAX_COMMANDS];
@@ -1066,6 +1073,7 @@ module bsd_top_tb;
     load_case(name);
     mirror_from_case();
     bring_up();
+    cmd_count = 0;
     program_config();
     select_rate(case_cfg[CFG_RATE_MODE][0]);
     rt_policy = RT_HIGH;
@@ -1362,6 +1370,8 @@ module bsd_top_tb;
 
   // Table requests that meet: initialization, the design-review commit
   // sequence, a copy read, commits beside report writes and refused writes.
+  // The copy of input 1 meets its report writes over a plan, so a copy
+  // write that a report holds back must be retried.
   task automatic test_tables();
     logic [63:0] software [10];
     logic [63:0] spare;
@@ -1374,6 +1384,7 @@ module bsd_top_tb;
     int probe0_report;
     logic [63:0] shared_last [4];
     logic [63:0] shared_all [4][8];
+    logic [63:0] copy_plan [COPY_LAST + 1];
     int shared_count [4];
     int last_due;
     logic [31:0] rdata;
@@ -1444,6 +1455,13 @@ module bsd_top_tb;
     end
     spare = {1'b1, 8'd250, 16'h5555, 16'h6666, 1'b0, 4'd1, 1'b1, 1'b0, 16'h7777};
     table_store(0, 250, spare);
+
+    // input 1 plan where its copy meets the burst
+    for (int r = COPY_FIRST; r <= COPY_LAST; r++) begin
+      copy_plan[r] = {1'b1, 8'(r), 16'(16'h7000 + 13 * r), 16'(16'h0300 + r), 1'b0, 4'(r % 16), 1'b0,
+                      1'b1, 16'(16'h5000 + 7 * r)};
+      table_store(1, r, copy_plan[r]);
+    end
     start_feed();
     commit(4'b0001);
     table_read(0, 250, SHADOW, data);
@@ -1512,6 +1530,12 @@ module bsd_top_tb;
       end
       note("ten active records after the second commit: plan, report 3 and software 5");
     end
+
+    // input 1 plan, copied beside the burst's report writes
+    for (int r = COPY_FIRST; r <= COPY_LAST; r++) begin
+      expect_record(1, r, ACTIVE, copy_plan[r], "plan copied beside report writes");
+    end
+    note($sformatf("input 1 records %0d to %0d copied beside report writes", COPY_FIRST, COPY_LAST));
 
     // the burst's commands read the active table
     wanted_count = 0;
@@ -2991,7 +3015,11 @@ module bsd_top_tb;
       "queue_hold":    test_queue_hold();
       "merge":         test_merge();
       "threshold":     test_threshold();
-      "narrow_pilots": test_workload("narrow_pilots", 1'b0);
+      "narrow_pilots": begin
+        test_workload("narrow_pilots", 1'b0);
+        test_workload("locked_miss", 1'b0);
+      end
+      "locked_miss":   test_workload("locked_miss", 1'b0);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -30,6 +30,9 @@ LATENCY_WINDOW = 40
 SOF_WORD = 0x18D2E82
 SOF_LENGTH = 26
 PLS_LENGTH = 64
+PLS_ROWS = [0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF, 0x0000FFFF,
+            0xFFFFFFFF]
+PLS_SCRAMBLE = 0x719D83C953422DFA
 HEADER_LENGTH = 90
 SLOT_LENGTH = 90
 PILOT_LENGTH = 36
@@ -60,6 +63,9 @@ CONSTELLATIONS = {
 }
 MODULATIONS = ["qpsk", "8psk", "16apsk", "32apsk"]
 
+# MODCOD of code rate 3/4 in each constellation
+MODCODS = {"qpsk": 7, "8psk": 14, "16apsk": 19, "32apsk": 24}
+
 
 def modulation(k):
     return MODULATIONS[(k % 8) // 2]
@@ -70,21 +76,57 @@ def data_symbols(rng, k, count):
     return points[rng.integers(0, len(points), count)]
 
 
-def plheader(rng):
+def pls_bits(modcod, short, pilots):
+    """Scrambled PLS code, first bit first."""
+    signalling = modcod << 2 | short << 1
+    code = 0
+    for row, word in enumerate(PLS_ROWS):
+        if (signalling >> (6 - row)) & 1:
+            code ^= word
+
+    bits = []
+    for n in range(32):
+        bit = (code >> (31 - n)) & 1
+        bits += [bit, bit ^ pilots]
+    return [bit ^ ((PLS_SCRAMBLE >> (PLS_LENGTH - 1 - n)) & 1)
+            for n, bit in enumerate(bits)]
+
+
+def pair_weights():
+    """Sign of each pair's product for a frame without pilots."""
+    marks = ""
+    for pair in range(PLS_LENGTH // 2):
+        first = (PLS_SCRAMBLE >> (PLS_LENGTH - 1 - 2 * pair)) & 1
+        second = (PLS_SCRAMBLE >> (PLS_LENGTH - 2 - 2 * pair)) & 1
+        marks += "+" if first == second else "-"
+    return marks
+
+
+# flag unit weights against the scrambling sequence
+assert pair_weights()[model.FIRST_PAIR:][:len(model.PAIR_WEIGHTS)] == \
+    model.PAIR_WEIGHTS
+
+
+def plheader(rng, k, modcod=None):
+    # Draw 64 bits and discard them, so that every later draw of a case
+    # keeps its place in the random stream.
+    rng.integers(0, 2, PLS_LENGTH)
     sof = [(SOF_WORD >> (SOF_LENGTH - 1 - n)) & 1 for n in range(SOF_LENGTH)]
-    bits = np.array(sof + rng.integers(0, 2, PLS_LENGTH).tolist())
-    signs = 1 - 2 * bits
+    if modcod is None:
+        modcod = MODCODS[modulation(k)]
+    pls = pls_bits(modcod, int(k >= 8), k % 2)
+    signs = 1 - 2 * np.array(sof + pls)
 
     # pi/2-BPSK: odd symbols at 45 degrees, even symbols a quarter turn on
     turns = np.exp(1j * np.pi / 4) * (1j ** (np.arange(HEADER_LENGTH) % 2))
     return signs * turns
 
 
-def frame_symbols(rng, k):
+def frame_symbols(rng, k, modcod=None):
     length = model.FRAME_LENGTHS[k]
     blocks = model.PILOT_BLOCKS.get(k, 0)
     slots = (length - HEADER_LENGTH - PILOT_LENGTH * blocks) // SLOT_LENGTH
-    parts = [plheader(rng)]
+    parts = [plheader(rng, k, modcod)]
     pilot = np.full(PILOT_LENGTH, (1 + 1j) / np.sqrt(2))
     for slot in range(1, slots + 1):
         parts.append(data_symbols(rng, k, SLOT_LENGTH))
@@ -116,7 +158,7 @@ def raised_cosine(spacing):
 class Stream:
     def __init__(self, spacing, k, first_sof, offset, snr_db=14.0,
                  amplitude=96.0, gap_rate=0.0, absent=(), silent_until=0,
-                 stretch=None, gated=None):
+                 stretch=None, gated=None, modcod=None):
         self.spacing = spacing
         self.k = k
         self.first_sof = first_sof
@@ -128,6 +170,7 @@ class Stream:
         self.silent_until = silent_until
         self.stretch = dict(stretch or {})
         self.gated = gated
+        self.modcod = modcod
 
     @property
     def frame_cycles(self):
@@ -153,7 +196,8 @@ class Stream:
         spacing = self.spacing
         prefix = -(-self.first_sof // spacing) + PULSE_SPAN + 1
         frames = -(-(num_cycles - self.first_sof) // self.frame_cycles) + 1
-        body = [frame_symbols(rng, self.k) for _ in range(frames)]
+        body = [frame_symbols(rng, self.k, self.modcod)
+                for _ in range(frames)]
 
         # omitted SOFs, replaced by data of the frame's own modulation
         for frame in sorted(self.absent):
@@ -229,9 +273,9 @@ class TimedStream(Stream):
 
     def __init__(self, spacing, k, first_sof, offset, frame_cycles=None,
                  hold=False, snr_db=14.0, amplitude=96.0, gated=None,
-                 blocks=None):
+                 blocks=None, modcod=None):
         super().__init__(spacing, k, first_sof, offset, snr_db=snr_db,
-                         amplitude=amplitude, gated=gated)
+                         amplitude=amplitude, gated=gated, modcod=modcod)
         self.cycles = frame_cycles or model.FRAME_LENGTHS[k] * spacing
         self.hold = hold
         self.blocks = blocks
@@ -256,7 +300,8 @@ class TimedStream(Stream):
         period = self.symbol_cycles
         prefix = math.ceil(self.first_sof / period) + PULSE_SPAN + 1
         frames = -(-(num_cycles - self.first_sof) // self.cycles) + 1
-        body = [frame_symbols(rng, self.k) for _ in range(frames)]
+        body = [frame_symbols(rng, self.k, self.modcod)
+                for _ in range(frames)]
         symbols = np.concatenate([data_symbols(rng, self.k, prefix)] + body)
 
         # symbol m of the body at first_sof + m period, fraction kept
@@ -358,8 +403,8 @@ def short_windows(samples):
     """A chain whose pilot windows all end some samples early."""
 
     class ShortWindows(model.ProbeChain):
-        def pilot_window(self, block, period, spacing):
-            low, high = super().pilot_window(block, period, spacing)
+        def pilot_window(self, block, interval, length, spacing):
+            low, high = super().pilot_window(block, interval, length, spacing)
             return low, high - samples * self.config.step
 
     return ShortWindows
@@ -369,8 +414,8 @@ def shifted_windows(samples):
     """A chain whose pilot windows all move some samples later."""
 
     class ShiftedWindows(model.ProbeChain):
-        def pilot_window(self, block, period, spacing):
-            low, high = super().pilot_window(block, period, spacing)
+        def pilot_window(self, block, interval, length, spacing):
+            low, high = super().pilot_window(block, interval, length, spacing)
             shift = samples * self.config.step
             return low + shift, high + shift
 
@@ -378,15 +423,13 @@ def shifted_windows(samples):
 
 
 class ExactWindows(model.ProbeChain):
-    """Pilot windows placed from I and L_k without truncating P."""
+    """Pilot windows placed from the symbol period I / L_k as a fraction."""
 
-    def symbol_period(self, length, interval):
-        return Fraction(256 * interval, length)
-
-    def pilot_window(self, block, period, spacing):
+    def pilot_window(self, block, interval, length, spacing):
+        period = Fraction(interval, length)
         symbol = model.pilot_start(block)
-        low = math.floor((symbol - 25) * period / 256)
-        high = math.floor((symbol + 11) * period / 256)
+        low = math.floor((symbol - 25) * period)
+        high = math.floor((symbol + 11) * period)
         return low + spacing * self.config.step, high
 
 
@@ -694,6 +737,27 @@ def narrow_pilots(rng):
     return case
 
 
+def locked_miss(rng):
+    # Short 32APSK with pilots at S = 2 on every probe, with the SOFs of
+    # frames 2 and 4 missing. Each costs one miss while locked, and the
+    # frame event of frame 3 clears the count, so frame 5 gives a frame event
+    # as well. k = 15 is the last length that a frame check tries. The lead
+    # of 11,520 tu makes each command due about 900 cycles after its report.
+    # The first SOFs lie 240 cycles apart, which leaves room for a commit
+    # between the table writes of two probes.
+    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
+                          enable=0xFFFF, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=11520, time_start=0x03C00000)
+    case = Case("locked_miss", config, 39900)
+    for probe in range(model.NUM_PROBES):
+        offset = float(rng.uniform(-8, 8))
+        stream = Stream(2, 15, 800 + 240 * probe, offset, absent=(2, 4),
+                        gated=(160, 40))
+        add_stream(case, rng, probe, stream, events=[(1, 0), (3, 1), (5, 1)])
+    return case
+
+
 def probe_chain(case, probe, chain_class=model.ProbeChain):
     rendered = (case.valid[:, probe], case.i_data[:, probe],
                 case.q_data[:, probe])
@@ -728,8 +792,10 @@ def sof_figures(case, result):
         values = sorted({(peak.correlation_i, peak.correlation_q)
                          for _, _, peak, _, _ in chain.events})
         angles = sorted({report.angle for report in chain.reports})
+        flags = sorted({(chain.flag_sums(peak), flag_name(pilots))
+                        for peak, pilots in chain.flags})
         lines.append(f"probe {probe}: C at the peaks {values}, "
-                     f"angles {angles}")
+                     f"angles {angles}, (F, flag) at each search {flags}")
     return lines
 
 
@@ -737,17 +803,20 @@ def period_case(rng, name, error, time_start):
     # Short 16APSK without and with pilots, whose lengths differ by 1.7%,
     # at a symbol period 1% off S = 2. The generator lets the tracker pick
     # either length of the pair, and the lane testbench compares the pick
-    # with the length that was sent.
+    # with the length that was sent. The frames carry MODCOD 18 and 20,
+    # whose PLS codes upset a flag read over whole symbols at 1% off S.
     config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
                           enable=0x0003, record=probe_records(),
                           center=probe_centers(rng), rolloff=rolloff_word(rng),
                           lead=256, time_start=time_start)
     case = Case(name, config, 19000)
-    for probe, (k, first_sof) in enumerate(((12, 1000), (13, 1200))):
+    frames = ((12, 18, 1000), (13, 20, 1200))
+    for probe, (k, modcod, first_sof) in enumerate(frames):
         cycles = round(model.FRAME_LENGTHS[k] * 2 * (1 + error))
         offset = float(rng.uniform(-8, 8))
         add_stream(case, rng, probe,
-                   TimedStream(2, k, first_sof, offset, frame_cycles=cycles),
+                   TimedStream(2, k, first_sof, offset, frame_cycles=cycles,
+                               modcod=modcod),
                    clean=True, single_maximum=True, lengths={12, 13})
     case.ideal = True
     case.summary = period_figures
@@ -762,21 +831,32 @@ def period_long(rng):
     return period_case(rng, "period_long", 0.01, 0x02800000)
 
 
+def flag_name(pilots):
+    if pilots is model.UNKNOWN:
+        return "unknown"
+    return "pilots" if pilots == model.PILOTS else "plain"
+
+
 def period_figures(case, result):
     lines = []
     for probe, stream in sorted(case.streams.items()):
         length = model.FRAME_LENGTHS[stream.k]
         picked = [report.length for report in result.probe_reports[probe]]
-        lines.append(f"probe {probe}: k = {stream.k} sent, "
-                     f"{stream.frame_cycles} cycles a frame "
+        chain, _ = probe_chain(case, probe)
+        flags = [((peak.correlation_i, peak.correlation_q),
+                  chain.flag_sums(peak), flag_name(pilots))
+                 for peak, pilots in chain.flags]
+        lines.append(f"probe {probe}: k = {stream.k} sent, MODCOD "
+                     f"{stream.modcod}, {stream.frame_cycles} cycles a frame "
                      f"({stream.frame_cycles / (2 * length) - 1:+.4%} "
-                     f"off S = 2), k = {picked} reported")
+                     f"off S = 2), k = {picked} reported, "
+                     f"(C, F, flag) at each search {flags}")
     return lines
 
 
 # Normal QPSK with pilots at S = 2, frames 66,629 cycles apart, where
-# 256 I / L_1 lies just under a whole number and the truncation of P is
-# largest.
+# 256 I / L_1 lies just under a whole number, so that a symbol period
+# truncated to 1/256 tu would place the last pilot block 126 tu early.
 NORMAL_FRAME_CYCLES = 66629
 
 
@@ -805,22 +885,18 @@ def normal_figures(case, result):
     chain, _ = probe_chain(case, 0)
     exact, _ = probe_chain(case, 0, ExactWindows)
     stream = case.streams[0]
-    step = case.config.step
     last = model.PILOT_BLOCKS[stream.k] - 1
     lines = []
     for (_, _, peak, k, interval), report, ideal in zip(
             chain.events, chain.reports, exact.reports):
         if not report.kind:
             continue
-        period = chain.symbol_period(model.FRAME_LENGTHS[k], interval)
-        low, high = chain.pilot_window(last, period, peak.spacing)
-        exact_low, exact_high = exact.pilot_window(
-            last, exact.symbol_period(model.FRAME_LENGTHS[k], interval),
-            peak.spacing)
-        lines.append(f"I = {interval} tu, P = {period}/256 tu; last window "
-                     f"[{low}, {high}) tu against [{exact_low}, {exact_high})"
-                     f" from I and L, {exact_low - low} tu "
-                     f"({(exact_low - low) / step:.1f} samples) early; "
+        length = model.FRAME_LENGTHS[k]
+        low, high = chain.pilot_window(last, interval, length, peak.spacing)
+        exact_low, exact_high = exact.pilot_window(last, interval, length,
+                                                   peak.spacing)
+        lines.append(f"I = {interval} tu; last window [{low}, {high}) tu, "
+                     f"[{exact_low}, {exact_high}) from I / L as a fraction; "
                      f"refined angle {report.angle}, {ideal.angle} with "
                      f"exact windows, offset sent {stream.offset:.2f}")
     return lines
@@ -891,7 +967,7 @@ def noise_figures(case, result):
 SHARED_CASES = [sof_basic, mixed_hyp, all_lanes, dr2_burst, noise_only]
 OWN_CASES = [wide_spacing, narrow_spacing, frame_miss, weak_sof,
              narrow_pilots, sof_standard, period_short, period_long,
-             normal_pilots, noise_default]
+             normal_pilots, noise_default, locked_miss]
 CASES = SHARED_CASES + OWN_CASES
 
 
@@ -1052,6 +1128,9 @@ def ideal_lines(case, result):
             chain, _ = probe_chain(case, probe, ExactWindows)
             ideal[probe] = [(case.streams[probe].k, report.angle)
                             for report in chain.reports]
+            angles = [report.angle for report in result.probe_reports[probe]]
+            assert [angle for _, angle in ideal[probe]] == angles, \
+                f"{case.name}: probe {probe} angles differ with exact windows"
     lines = []
     taken = [0, 0]
     for report in result.lane_reports[0]:

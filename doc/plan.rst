@@ -1085,11 +1085,15 @@ Case                Cycles   Reports  Commands  Content
                                                 S = 2, the SOFs of frames 2 and 4
                                                 missing, samples only around each SOF
                                                 and pilot block
+``pls_missing``     27,400   5        3         lane 0, short 32APSK with pilots at
+                                                S = 2 and short 16APSK with pilots at
+                                                S = 3, every PLS code missing
 ==================  =======  =======  ========  ==========================================
 
 The lane testbench runs the cases in the runs listed below. Its bench list is
-limited to twelve runs, so ``frame_miss`` runs inside ``mixed_hyp``, and
-``dr2_burst`` is replayed in full by ``reset``.
+limited to twelve runs, so ``frame_miss`` runs inside ``mixed_hyp``,
+``pls_missing`` inside ``period``, and ``dr2_burst`` is replayed in full by
+``reset``.
 
 ==================  ======================================================
 Lane run            Cases
@@ -1097,7 +1101,7 @@ Lane run            Cases
 ``workload``        ``all_lanes``
 ``sof_basic``       ``sof_basic``, ``wide_spacing``, ``sof_standard``
 ``mixed_hyp``       ``mixed_hyp``, ``narrow_spacing``, ``frame_miss``
-``period``          ``period_short``, ``period_long``
+``period``          ``period_short``, ``period_long``, ``pls_missing``
 ``noise_only``      ``noise_only``, ``noise_default``
 ``normal_pilots``   ``normal_pilots``
 ``backpressure``    ``all_lanes``, with reports held behind a low ready
@@ -1125,6 +1129,18 @@ stored peak lies 36 cycles after the peak time of the first SOF, where the
 gated window ends, and none of its PLS samples is valid. These three searches
 read the flag as unknown and take the length from the interval alone, so the
 case covers a frame whose PLS code is missing.
+
+The frames of ``weak_sof`` are plain, so an unknown flag and a plain one give
+the same length there. In ``pls_missing`` the frames carry pilots, and
+``probe_valid`` is low over the PLS code of every frame (symbols 26 to 89),
+whose idle lines carry random values. Probe 0 sends k = 15 at S = 2 and probe
+1 sends k = 13 at S = 3. The plain length of each pair fits as well, because
+E_14 lies 288 tu below the interval of probe 0, within its tolerance of 832
+tu, and E_12 lies 432 tu below that of probe 1, within 1,552 tu. Both
+confirming searches read F = (0, 0), with C = (28, 1) and (26, 0), so the
+flag is unknown and all five reports carry the k sent. A flag read as plain
+would give k = 14 and 12. The lane testbench checks the length of every
+report against the one sent, as in ``period``.
 
 In ``sof_standard`` the flag sums are exact. The confirming search of probe 0
 (S = 2, no pilots) reads F = (10, 0), one sample of each pair, and that of
@@ -1211,8 +1227,8 @@ File                   Contents
 ``.commit.hex``        cycles at which a commit of all four inputs is started
 ``.ideal.hex``         one value per lane-0 report, the length sent in [11:8]
                        and the angle from pilot windows placed from I and L_k
-                       in [7:0] (``period_short``, ``period_long`` and
-                       ``normal_pilots`` only)
+                       in [7:0] (``period_short``, ``period_long``,
+                       ``normal_pilots`` and ``pls_missing`` only)
 =====================  ========================================================
 
 The expected results hold for any swap that lands within 128 cycles after a

@@ -900,11 +900,14 @@ module bsd_lane_tb;
   endtask
 
   // Frames 1% off S = 2 samples per symbol, short 16APSK without and with
-  // pilots. Every report must carry the length that was sent.
+  // pilots, then frames with pilots whose PLS code is never valid, so that
+  // the flag reads as unknown while both lengths of the pair fit. Every
+  // report must carry the length that was sent.
   task automatic test_period();
     check_length = 1'b1;
     run_case_compared("period_short");
     run_case_compared("period_long");
+    run_case_compared("pls_missing");
     check_length = 1'b0;
     if (ideal_misses != 0) begin
       fail($sformatf("%0d of %0d reports carry a length other than the one sent", ideal_misses, taken_count));

@@ -964,10 +964,88 @@ def noise_figures(case, result):
             f"{lane0} of lane 0"]
 
 
+class PlsGapStream(Stream):
+    """Frames whose PLS code arrives with probe_valid low."""
+
+    def render(self, rng, num_cycles):
+        valid, i_data, q_data = super().render(rng, num_cycles)
+        for sof in self.sof_cycles(num_cycles):
+            valid[sof + SOF_LENGTH * self.spacing:
+                  sof + HEADER_LENGTH * self.spacing] = False
+
+        # Idle lines carry random values, so that a lane which read them
+        # would see a random PLS code.
+        idle = ~valid
+        i_data[idle] = rng.integers(-128, 128, int(idle.sum()))
+        q_data[idle] = rng.integers(-128, 128, int(idle.sum()))
+        return valid, i_data, q_data
+
+
+def pls_missing(rng):
+    # Frames with pilots whose PLS code is never valid, so that every flag
+    # reads as unknown and the length comes from the interval alone. The
+    # plain length of each pair fits as well, and C is positive, so a zero F
+    # taken as a sign would read as plain and report k - 1. Probe 0 carries
+    # short 32APSK at S = 2, probe 1 short 16APSK at S = 3.
+    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
+                          enable=0x0003, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x04000000)
+    case = Case("pls_missing", config, 27400)
+    frames = ((2, 15, 1000), (3, 13, 1300))
+    for probe, (spacing, k, first_sof) in enumerate(frames):
+        offset = float(rng.uniform(-8, 8))
+        add_stream(case, rng, probe,
+                   PlsGapStream(spacing, k, first_sof, offset),
+                   clean=True, single_maximum=True)
+        check_missing_flags(case, probe)
+    case.ideal = True
+    case.summary = missing_figures
+    return case
+
+
+def check_missing_flags(case, probe):
+    """Every search reads unknown, and plain would change the length."""
+    chain, _ = probe_chain(case, probe)
+    assert chain.flags, f"{case.name}: probe {probe} never searched"
+    for (stored, pilots), (_, _, peak, k, interval) in zip(chain.flags,
+                                                          chain.events):
+        assert pilots is model.UNKNOWN and chain.flag_sums(stored) == (0, 0), \
+            f"{case.name}: probe {probe} reads a PLS code"
+        if abs(stored.correlation_i) >= abs(stored.correlation_q):
+            reference = stored.correlation_i
+        else:
+            reference = stored.correlation_q
+        assert reference > 0, f"{case.name}: probe {probe} C is not positive"
+        plain = chain.search(interval, peak.spacing, model.PLAIN)
+        assert plain is not None and plain != k, \
+            f"{case.name}: probe {probe} length does not depend on the flag"
+
+
+def missing_figures(case, result):
+    lines = []
+    for probe, stream in sorted(case.streams.items()):
+        chain, _ = probe_chain(case, probe)
+        searches = []
+        for (stored, pilots), (_, _, peak, k, interval) in zip(chain.flags,
+                                                              chain.events):
+            plain = chain.search(interval, peak.spacing, model.PLAIN)
+            searches.append(f"C ({stored.correlation_i}, "
+                            f"{stored.correlation_q}), F "
+                            f"{chain.flag_sums(stored)}, flag "
+                            f"{flag_name(pilots)}, I = {interval} tu, k = {k} "
+                            f"(k = {plain} if plain)")
+        picked = [report.length for report in result.probe_reports[probe]]
+        lines.append(f"probe {probe}: k = {stream.k} sent at S = "
+                     f"{stream.spacing}, k = {picked} reported; "
+                     + "; ".join(searches))
+    return lines
+
+
 SHARED_CASES = [sof_basic, mixed_hyp, all_lanes, dr2_burst, noise_only]
 OWN_CASES = [wide_spacing, narrow_spacing, frame_miss, weak_sof,
              narrow_pilots, sof_standard, period_short, period_long,
-             normal_pilots, noise_default, locked_miss]
+             normal_pilots, noise_default, locked_miss, pls_missing]
 CASES = SHARED_CASES + OWN_CASES
 
 

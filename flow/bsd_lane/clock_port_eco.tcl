@@ -102,7 +102,31 @@ foreach inst $fixed {
 # ============================================================================
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_clock_port_eco_drc.rpt -verbose 1
+
+# The router can stop with DRT-1231 on a pin of a net that this stage did
+# not touch. That net's wire is then destroyed and the routing run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_clock_port_eco_drc.rpt -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set split    [string last / $pin_name]
+  set inst     [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin_name, an instance not in the database"
+  }
+  set iterm    [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set net      [$iterm getNet]
+  puts "Clock port ECO: no access point at $pin_name, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set violations [detailed_route_num_drvs]
 if {$violations} {
   error "clock port ECO left $violations routing violations"

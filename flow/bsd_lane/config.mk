@@ -113,6 +113,11 @@ export PROJECT_SDC            = $(LANE_DIR)/flow.sdc
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 10
 
+# The sequencer flops get their clock-pin buffers before global routing, so
+# that they are routed with the rest. Added after routing (lane-r9), the
+# detailed router stopped on untouched pins (DRT-1231) in every retry.
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/clock_port_buffers.tcl
+
 # lane-r6 left 34 packer pins at 338 ps of slew at the fast corner against
 # the 320 ps limit, so repair aims 20% below the limits.
 export SLEW_MARGIN = 20

@@ -165,13 +165,13 @@ The findings RV1 to RV11 were raised against the specification once it had repla
      - medium
      - the pilot bit of the PLS code is decoded after each peak, and the search skips the lengths of the other parity (plan 4.5, findings RD1 to RD7)
      - lane bench ``period`` (cases ``period_short`` and ``period_long``, MODCODs 18 and 20, about 1% off S): every report must carry the k sent
-     - open
+     - closed: lane-r9 sign-off, bench ``test=period`` passes with every report at the k sent
    * - RV5
      - P truncated to 1/256 tu puts the last pilot window of a normal frame up to 127 tu early
      - medium
      - every window edge is placed exactly from I and L_k (plan 4.6)
      - lane bench ``normal_pilots``: the refined angle must equal that of windows placed from I and L_k within 1
-     - open
+     - closed: lane-r9 sign-off, bench ``test=normal_pilots`` passes (refined angle -2, equal to that of windows placed from I and L_k)
    * - RV6
      - ``rt_valid`` gated with the raw ``rst_n`` can change inside the channelizer's window
      - medium
@@ -476,37 +476,37 @@ model that the revised text asked for (plan 4.5).
      - high
      - only the samples within h = floor((S - 1) / 2) of the peak's phase and only pairs 2 to 11 are read; the supported offset is stated from a sweep; the period cases use MODCODs 18 and 20
      - lane bench ``period``; the sweep of plan 4.5
-     - open
+     - closed: lane-r9 sign-off, ``test=period`` with MODCODs 18 and 20 passes; the sweep of plan 4.5 saw no wrong flag of a peak on its own SOF within 0.5% of S
    * - RD2
      - With the PLS samples missing, F is zero and the flag read as plain, so the search takes the plain length of every pair with pilots (k = 15 at S = 2 reported as k = 14)
      - medium
      - a third flag value, unknown, with which the search tries every k
      - case ``weak_sof`` (probes 2, 3 and 9 read the flag as unknown, plan 7.2)
-     - open
+     - closed: lane-r9 sign-off, case ``pls_missing`` (inside ``test=period``) and three probes of ``weak_sof`` read the flag as unknown and take the length from the interval
    * - RD3
      - A count started when ARMED stores a peak, 19 cycles after the peak event, misses pairs 2 to 5 at S = 2
      - medium
      - the count starts at the peak event; a later peak event drops it
      - lane bench (the model and the RTL compared on every case)
-     - open
+     - closed: lane-r9 sign-off, every lane bench run compares the RTL's reports with the model's
    * - RD4
      - The end of the count was one cycle early against section 4.6's convention, so the model and the RTL could differ near F = 0
      - low
      - the count ends when the product at stage c+2 has the sample time t0 + 25 S step
      - lane bench
-     - open
+     - closed: lane-r9 sign-off, as RD3
    * - RD5
      - "Less than one tu early" was not exact: after the floor, a window edge can be one tu early, and 9 of the 22 blocks of ``normal_pilots`` are
      - low
      - every window edge is now placed exactly from I and L_k (plan 4.6), and the period P is no longer used
      - lane bench ``normal_pilots`` (the refined angle against windows placed from I and L_k)
-     - open
+     - closed: lane-r9 sign-off, ``test=normal_pilots``
    * - RD6
      - A 25-bit quotient in the divider's sequence would not fit in the estimator's 54-cycle report delay
      - low
      - P is no longer used: the divider gives I / L_k as a whole part and a remainder in 5 steps after the rate, and each window edge is then computed exactly in the background (32 cycles an edge), so the report delay stays at 54 cycles and the plan's 77 cycles in all stand
      - lane bench (report cycles against the model)
-     - open
+     - closed: lane-r9 sign-off, the reports leave in the model's cycles in every lane bench run
    * - RD7
      - The sweep of plan 4.5 found about 0.4% of searches reading a wrong flag at every offset, zero included, mostly after a later peak of the same hypothesis inside the PLHEADER (symbols 64, 74 or 88 of some PLS codes) replaced the stored peak; a wrong flag then forces the other length of the pair
      - medium

@@ -27,10 +27,15 @@ figure names its run, or the document that it is taken
 from. A figure marked *estimate* rests on the SRAM's typical-only timing and
 power view or on the lane's abstract timing view.
 
-Neither level is signed off. The lane's release run fails its bench, where
-two runs added for review findings RV4 and RV5 fail, and the checks that
-need every bench run to pass. The top's release run passes every check but
-the level check, which needs the lane's run to pass. The misses and the
+The lane has since been built again (lane-r9, ``runs/lane-r9.rst``) with
+the PLS pilot flag and exact pilot windows, and its full sign-off run
+passes, with the bench runs of review findings RV4 and RV5. Its abstract
+equals the one that top-r8 was routed with, so top-r8's database stands
+with its GDS merged again. The top is not signed off: its release run
+(with lane-r8) passed every check but the level check, and against lane-r9
+only its timing, electrical, clock, constraint, equivalence, crossing,
+grid, macro, gate-level and LVS checks have been run, all passing. The
+tables below give lane-r8 figures where they say so. The misses and the
 checks not yet read are listed in section 11.
 
 The outline and the main sizes are given below.
@@ -823,14 +828,11 @@ known.
      - The release run passes 29 checks, among them slack, electrical, clocks, sdc, drc, lvs, ir, gatesim, coverage and mutants, and fails ``levels`` only, because the lane's run does not pass.
      - top-r8 release run
    * - Lane sign-off
-     - The release run passes 24 checks. The bench runs test=period and test=normal_pilots fail (15 of 17 runs pass), so the ``bench``, ``gatesim``, ``coverage`` and ``mutants`` checks fail.
-     - lane-r8 release run
-   * - Lane bench, test=period
-     - Cases period_short and period_long (review finding RV4). At S(1 + 0.01) and S(1 - 0.01) samples per symbol, 4 of 8 reports carry the other length of their pilot pair, because the pilot flag comes from the interval alone. The specification states the supported offset as 0.85% (short 16APSK), and the PLS code is not decoded.
-     - lane bench
-   * - Lane bench, test=normal_pilots
-     - Case normal_pilots (review finding RV5). P truncated to 1/256 tu places the last pilot window of a normal frame 126 tu early, and the refined angle reads -46 where exact windows give -3. The RTL fix (P to 2^-16 tu, or each position from I and L) is not made.
-     - lane bench
+     - lane-r9: SIGNOFF PASS, 27 checks (setup +9.7 ps at SS, hold +2.6 ps at FF, drop 0.61% VDD and 0.57% VSS, 23.25 mW). lane-r8's release run had failed its bench on test=period and test=normal_pilots.
+     - lane-r9 full run
+   * - Lane bench, test=period and test=normal_pilots
+     - Both pass on lane-r9 (review findings RV4 and RV5): every report carries the frame length sent at about 1% off the nominal samples per symbol, and the last pilot window of a normal frame is placed exactly. About 0.4% of searches read a wrong pilot flag at any offset (review finding RD7, plan 4.5).
+     - lane-r9 full run
    * - Flat timing over both levels
      - Passes 66 of 66 limits on top-r8 after the ECO stage (setup +5.2 ps wide, +22.3 ps narrow and shift at SS; hold +0.7 ps at FF). The lane's timing view still reads probe paths about 37 ps better than flat timing (+79.5 ps against +42.2 ps in wide at SS), because it carries no derate (``write_timing_model`` ignores ``set_timing_derate``) and its check arcs are scalars at zero input slew. The budgets between the levels are not yet set from flat timing (design review, PW2).
      - ``make flat-sta``, top-r8 with lane-r8

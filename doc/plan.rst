@@ -481,7 +481,11 @@ Die (``bsd_top``)              409.6 x 330.5       two lane rows and the strip
 The RTL is frozen from the commit that states this section. After the
 freeze, a change to the RTL needs a reason from a report, a review or a
 failing test, given in its commit message, and every level it touches is
-taken through the flow and sign-off again.
+taken through the flow and sign-off again. The lane's core is held at the size
+above (``LANE_CORE_UM``) rather than derived again from a later synthesis,
+so that a changed lane keeps its pins and the top its floorplan. The PLS
+pilot flag and the exact pilot windows of sections 4.5 and 4.6 were such
+a change (lane-r9, 41,011 cells, 53.1% of the core before scan).
 
 
 4 Lane

@@ -207,6 +207,15 @@ are not applicable before global routing.
      - 0
      - 0
      - die 409.6 x 330.5
+   * - lane-r9
+     - lane RTL with the PLS pilot flag and exact pilot window edges, from synthesis, outline frozen at lane-r8's; sequencer clock buffers before global routing
+     - GDS, sign-off (PASS)
+     - +9.7 (sign-off)
+     - 0
+     - +2.6 (FF, sign-off)
+     - 0
+     - 0
+     - die 89.4 x 126.9
 
 2 Records
 =========
@@ -236,6 +245,8 @@ are not applicable before global routing.
   flat timing against the lane view.
 * ``release-r8.rst``: the release runs of lane-r8 and top-r8, the memory
   of the top's mutants check, and the input slew in the lane's view.
+* ``lane-r9.rst``: the lane with the PLS pilot flag and exact pilot
+  windows, its passing sign-off run, and the top's checks against it.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in

@@ -12,35 +12,39 @@ take. It is implemented in ASAP7 at 1.125 GHz as eight hardened probe lanes
 The picture is the routed top of run top-r8 (eight lanes in two rows, the
 strip between them), from the flow's final report.
 
-**Status: neither level is signed off at this commit, and version 1.0 is
-not released.** The release runs (`signoff run --release`, record
-`runs/release-r8.rst`) were made on the sources of commit `8580c4e`, whose
-RTL, constraints, flow and layouts are those of this commit. The top
-(top-r8 after the flavour-swap ECO stage) passes 29 checks, DRC, LVS,
-timing in every mode and corner, mutants and coverage among them, and
-fails only `levels`, because the lane's own run is not a pass. The lane
-(lane-r8) passes 24 checks and fails its bench, where the runs
-`test=period` (review finding RV4) and `test=normal_pilots` (RV5) fail,
-and with it gatesim, coverage and mutants. These items are listed with
-their causes in `signoff/pending`.
+**Status: the lane is signed off, the top is not, and version 1.0 is not
+released.** The lane (run lane-r9, record `runs/lane-r9.rst`) was built from
+synthesis with the sources of commit `8133b78`, whose RTL, constraints and
+flow are those of this commit, and its full `signoff run --record` ends in
+SIGNOFF PASS (27 checks). It decodes the pilot bit of the PLS code and
+places the pilot windows exactly, so the bench runs of review findings RV4
+and RV5 now pass. The top keeps its routed database (top-r8 after the
+flavour-swap ECO stage), whose lane abstract matches lane-r9's, with its
+GDS merged again. Against lane-r9 its timing, electrical, clock,
+constraint, equivalence, crossing, grid, macro, gate-level and LVS checks
+pass in `--only` runs, but no full top run has been made against lane-r9,
+so the top is not signed off. The top's last full run (the release run on
+commit `8580c4e`, with lane-r8) passed 29 checks and failed only `levels`,
+because lane-r8's run failed.
 
 ## Targets and results
 
-The table compares the specification's targets with the release runs and
-the project's own reports, all on lane-r8 and top-r8 after the ECO stage.
+The table compares the specification's targets with the sign-off runs and
+the project's own reports. Lane figures are from lane-r9; top figures are
+from top-r8 after the ECO stage with lane-r8 unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | FAIL under the release bars: 29 checks pass, `levels` fails on the lane's run | top release run, `8580c4e` |
-| Lane sign-off | SIGNOFF PASS | FAIL under the release bars: 24 checks pass; bench 15 of 17 runs (test=period, test=normal_pilots fail), so gatesim, coverage and mutants fail | lane release run, `19fd94f` (same lane inputs as `8580c4e`) |
+| Top sign-off | SIGNOFF PASS | not signed off: no full run against lane-r9; with lane-r8, 29 checks pass and `levels` fails on lane-r8's run; against lane-r9, timing, electrical, clocks, sdc, constrained, equiv, crossings, grid, macros, gatesim and lvs pass (`--only` runs) | top release run, `8580c4e`; `--only` runs, `runs/lane-r9.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lane-r9); not yet run with `--release` | lane-r9 full run, `8133b78` |
 | Top setup, routed | >= 0 | +5.2 ps wide, +84.3 ps narrow, +150.7 ps shift at SS | top release run |
 | Top hold, routed | >= 0 | +0.7 ps at FF, +21.8 ps at SS, every mode | top release run |
 | Top slew, capacitance, clocks | as specified | electrical 19 of 19, clocks 21 of 21, sdc 32 of 32 | top release run |
 | Top DRC, LVS | clean | 258 rules on 279 windows, no violation; LVS 7 of 7 | top release run |
-| Lane setup / hold, routed | >= 0 | +1.3 ps / +6.2 ps | lane release run |
+| Lane setup / hold, routed | >= 0 | +9.7 ps (SS) / +2.6 ps (FF) | lane-r9 full run |
 | IR drop, top share (bumps to lane pins) | <= 2.25% | 1.19% VDD, 1.04% VSS with 16 um pads; 1.78% VDD, 1.91% VSS from one feed point per bump | top release run; `signoff run --only ir` with single points |
-| IR drop, lane share (top's vias to cells) | <= 0.75% | 0.40% VDD, 0.59% VSS | lane release run |
-| IR drop, both levels | <= 3% | 2.18% VDD, 2.50% VSS from single feed points (estimate) | sum of the two runs above |
+| IR drop, lane share (top's vias to cells) | <= 0.75% | 0.61% VDD, 0.57% VSS | lane-r9 full run |
+| IR drop, both levels | <= 3% | 2.39% VDD, 2.48% VSS from single feed points (estimate: top-r8 with lane-r8 plus lane-r9) | sum of the two runs above |
 | SLVT share | <= 35% | 24.88% of the block (lane 24.20%, top 31.23%) | `make vt-share` |
 | Channels | <= 12 um | pass | `make channels` |
 | Rate switch, full netlist | 16 clk_narrow cycles | 14.13 cycles, 270 reports, none lost | `make rate-switch-gl` |
@@ -48,65 +52,67 @@ the project's own reports, all on lane-r8 and top-r8 after the ECO stage.
 | Four-state reset | no control output unknown | lane RTL, top RTL, lane netlist and top netlist pass | `make reset-xsim` |
 | Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 540.9 ps wide, 542.1 ps narrow; 37.7 ps in a lane; 79.1 ps and 81.4 ps across the block at the slow corner | `make clock-report` |
 | Flat timing, all levels | >= 0 in every mode and corner | 66 of 66 limits pass; setup +5.2 ps (wide, slow), hold +0.7 ps (fast) | `make flat-sta` |
-| Lane size | 40,000 cells planned (requirements: 26,000) | 40,022 cells at NUM_HYP = 2 | lane release run |
+| Lane size | 40,000 cells planned (requirements: 26,000) | 41,011 cells at NUM_HYP = 2 (lane-r8: 40,022) | lane-r9 full run |
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,026 cells | top release run |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 16 of 20 (six survivors listed in `runs/release-r8.rst`); lane not judged | release runs |
-| Coverage | 90% lines and branches | top 93.96% and 90.77%; lane not measured | release runs |
+| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 28 of 30 and 16 of 20 with lane-r8's RTL, not run with lane-r9's | lane-r9 full run; top release run |
+| Coverage | 90% lines and branches | lane 97.0% and 94.8%; top 93.37% and 90.93% with lane-r9's RTL | lane-r9 full run; top `--only bench,coverage` |
 | CI time | about 20 minutes | 36 minutes (2,161 s) on a clean clone of `8580c4e`, 10 of 10 steps passing | `make ci` |
 
 The project's reports (`make vt-share`, `channels`, `rate-switch-gl`,
-`scan-shift-top`, `reset-xsim`) were run this time on the same databases
-as the release runs; flat timing and the clock report were run on the same
-top database with the parasitics of an earlier timing-only sign-off run
-(`runs/top-r8.rst`).
+`scan-shift-top`, `reset-xsim`, `flat-sta`, `clock-report`) were last run on
+lane-r8 and top-r8, as the release runs were; they have not been run with
+lane-r9 (flat timing and the clock report used the parasitics of an
+earlier timing-only sign-off run, `runs/top-r8.rst`).
 
 ## Release 1.0
 
-Version 1.0 is not released and no `v1.0` tag is set, because both release
-runs fail. The candidate is commit `8580c4e` with lane-r8 and top-r8. It
-contains the RTL of both levels and their testbenches, the constraints of
-the three modes, the flow scripts from synthesis to the ECO stage, the
-sign-off configurations, the hand-off views (`make handoff`) and the
-integration notes (`doc/integration.rst`). Its known open items are listed
-below.
-
-- The lane's bench runs for RV4 (pilot flag taken from the frame interval
-  alone, so 1% off the nominal samples per symbol reads the other length
-  of a pilot pair) and RV5 (the last pilot window of a normal frame 126 tu
-  early, because P is truncated to 1/256 tu) fail. Either fix changes the
-  lane's RTL and needs both levels taken through the flow and sign-off
-  again.
-- The top's level check fails until the lane passes.
-- Six mutants survive the top's benches, three of them reachable from the
-  ports and without a better test yet.
-- The lane's timing view reads probe paths about 37 ps better than flat
-  timing; flat timing passes.
+Version 1.0 is not released and no `v1.0` tag is set, because the top has
+not been signed off against the current lane and neither level has had a
+release run (`signoff run --release`) at this commit. The candidate is this
+commit with lane-r9 and top-r8. It contains the RTL of both levels and
+their testbenches, the constraints of the three modes, the flow scripts
+from synthesis to the ECO stage, the sign-off configurations, the hand-off
+views (`make handoff`, last run with lane-r8) and the integration notes
+(`doc/integration.rst`). Its open items are listed below.
 
 ## What is closed and what is open
 
 Closed at this commit:
 
-- Timing, electrical, clock, constraint, DRC, LVS, drop, power, function
-  and mutant checks of the top, on the release run.
-- The probe port nets run straight north over their south lane on M7
-  (`flow/bsd_top/pre_grt.tcl`), and shift-mode hold into the APB block is
-  met with the APB clock mux held at the centre of its registers.
-- The port budgets count from two named reference registers with a 5 ps
-  allowance, in every top and flat SDC.
-- The flavour-swap ECO stage on the routed database (`make top-vt-eco`).
-- The static drop from single feed points, with M8 straps at 5.4 um per
-  rail, and the lane's share judged from the vias where the top feeds it
-  (`make lane-feeds`).
-- Review findings DR4 to DR8, RV1, RV3, RV6, RV7, RV9, VT1 to VT4, PW1,
-  PW3 to PW5, PB1 to PB8, RC2 to RC8 (doc/design_review.rst, each with its
-  run).
+- The lane: SIGNOFF PASS on lane-r9 (27 checks), with the bench runs of
+  review findings RV4 (pilot and plain lengths at 1% off the nominal
+  samples per symbol) and RV5 (the last pilot window of a normal frame),
+  coverage and mutants.
+- The lane decodes the pilot bit of the PLS code after each peak (plan
+  4.5), and places every pilot window edge exactly from the interval and
+  the frame length (plan 4.6). A review of that change gave RD1 to RD7;
+  RD1 to RD6 are closed on lane-r9's run.
+- The lane's outline is frozen at lane-r8's core, so the routed top keeps
+  its database when the lane changes (`make top-lane-refresh` checks the
+  abstract against the master in the top, and merges the GDS again).
+- Top timing, electrical, clock, constraint, DRC, LVS, drop, power,
+  function and mutant checks, on the release run with lane-r8; timing,
+  electrical, clocks, constraints, equivalence, crossings, grid, macros,
+  gate-level simulation and LVS again with lane-r9.
+- Top bench checks for two mutant survivors of the release run (a locked
+  probe losing two SOFs, case `locked_miss`; the table copy beside report
+  writes), each seen failing on a hand-made copy of its mutant.
+- Review findings DR4 to DR8, RV1, RV3 to RV7, RV9, VT1 to VT4, PW1, PW3 to
+  PW5, PB1 to PB8, RC2 to RC8 and RD1 to RD6 (doc/design_review.rst, each
+  with its run).
 
-Open (figures in `signoff/pending`, `runs/release-r8.rst`, `runs/top-r8.rst`
-and the design review):
+Open (figures in `signoff/pending`, `runs/lane-r9.rst`,
+`runs/release-r8.rst`, `runs/top-r8.rst` and the design review):
 
-- The lane's bench runs for RV4 and RV5 fail, so the lane's bench,
-  gatesim, coverage and mutants checks and the top's level check are open.
-  No RTL fix has been tried for either.
+- No full top sign-off run against lane-r9: the top's DRC, drop, power,
+  bench, coverage, mutants and level checks have not been run on this
+  pair, and the project's own reports (flat timing, clock report, scan
+  shift, four-state reset on the netlists, full-netlist rate switch, SLVT
+  share) have not been run with lane-r9.
+- No release run of either level at this commit.
+- Review finding RD7: about 0.4% of searches read a wrong pilot flag at any
+  offset, mostly after a later peak inside the PLHEADER replaces the
+  stored peak (plan 4.5); not corrected.
 - Review finding RV11: the time base's loss at each rate switch was
   measured within its bounds (plan 2.4), but no committed test checks it,
   since no port shows `time_now` and sign-off fails a bench that reaches
@@ -114,27 +120,23 @@ and the design review):
 - The lane's timing view reads probe paths about 37 ps better than flat
   timing (top-r8, wide, slow: +79.5 ps through the view, +42.2 ps flat),
   because `write_timing_model` carries no derate and its check arcs are
-  scalars. A view written with the lane pins' input slew moved the check
-  arcs by 20.7 ps, but the same scalar makes hold optimistic, so the views
-  and the budgets between the levels (review finding PW2) are unchanged.
-- Six top mutants survive (28 of 30 and 16 of 20 caught). A reading of
-  each against the ports finds three (96, 97, 109) reachable and in need
-  of new tests, and three that specified inputs do not seem to reach; one
-  check tried for survivor 97 upset the timing of its run and was not
-  kept. One of the mutants check's two Yosys jobs was ended by the kernel
-  for lack of memory in every top release attempt and in CI; in the
-  recorded release run it was the equivalence proof, so no survivor was
-  tried for equivalence.
+  scalars. The views and the budgets between the levels (review finding
+  PW2) are unchanged.
+- Top mutant survivors: the correlator's fill count after reset (109) is
+  not reachable from the ports, since enabling a probe restarts the count;
+  8, 16 and 100 appear unreachable too (`runs/release-r8.rst`). The top's
+  mutants check has not been run with the new benches. One of its two
+  Yosys jobs was ended by the kernel for lack of memory in every earlier
+  top run.
 - The general ECO stage with incremental routing (`make top-eco`,
-  `lane-eco`) has been tried only on a copy of top-r7.
-- CI takes 36 minutes against the requirements' 20. Its floor is the
-  top's mutants check (2,156 s in the clean-clone run of `8580c4e`), most
-  of it two Yosys jobs on the flattened top, each in one process; in that
-  run the kernel ended one of them for lack of memory, as in the release
-  runs.
+  `lane-eco`) has been tried only on a copy of top-r7, and the lane's
+  clock-port stage on a routed database failed on lane-r9 (DRT-1231 on
+  untouched pins), so its buffers now go in before global routing.
+- CI takes about 36 minutes against the requirements' 20; its floor is the
+  top's mutants check.
 - `make signoff` from a clean checkout has not been run, and the
   back-annotated scan simulation of review finding RC1 has not been run.
-- Review findings RV4, RV5, RV11, PW2 and RC1 are open.
+- Review findings RD7, RV11, PW2 and RC1 are open.
 
 ## Tools
 

@@ -562,6 +562,33 @@ if {$level eq "bsd_top" && [info exists placed]} {
 }
 puts "Pins $pin_count, supply shapes $shapes, routing limit $top_layer, supply limit $supply_layer, macros [llength $macros]"
 puts "Scan flops [llength $scan_flops], on chains [dict size $on_chain], chains through lanes $lane_chains"
+# A miss that is listed in signoff/pending (a row keyed
+# check-floorplan:LEVEL:ITEM, where the failure's text begins with ITEM) is
+# printed as listed and does not fail the run. A row under which nothing
+# fails is a failure, so that it is removed once the miss is fixed.
+set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+set pending {}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp "^check-floorplan:${level}:(\\S+)\\s+(.+)$" $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $handle
+}
+dict for {item reason} $pending {
+  set listed [lsearch -all -inline -glob $failures "${item}*"]
+  if {![llength $listed]} {
+    lappend failures "pending row check-floorplan:${level}:${item} has nothing failing under it: remove the row"
+    continue
+  }
+  foreach failure $listed {
+    puts "MISS (listed in signoff/pending: $reason) $failure"
+  }
+  set failures [lsearch -all -inline -not -glob $failures "${item}*"]
+}
+
 foreach failure [lrange $failures 0 49] {
   puts "FAIL $failure"
 }

@@ -52,6 +52,7 @@ from top-r8 after the ECO stage with lane-r8 unless a row says otherwise.
 | Four-state reset | no control output unknown | lane RTL, top RTL, lane netlist and top netlist pass | `make reset-xsim` |
 | Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 540.9 ps wide, 542.1 ps narrow; 37.7 ps in a lane; 79.1 ps and 81.4 ps across the block at the slow corner | `make clock-report` |
 | Flat timing, all levels | >= 0 in every mode and corner | 66 of 66 limits pass; setup +5.2 ps (wide, slow), hold +0.7 ps (fast) | `make flat-sta` |
+| Lane starting utilization | 52% | 53.12% of the frozen core at the floorplan (a listed miss: the RTL grew after the freeze and the outline stays frozen) | `make check-floorplan`, lane-r9 |
 | Lane size | 40,000 cells planned (requirements: 26,000) | 41,011 cells at NUM_HYP = 2 (lane-r8: 40,022) | lane-r9 full run |
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,026 cells | top release run |
 | Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 28 of 30 and 16 of 20 with lane-r8's RTL, not run with lane-r9's | lane-r9 full run; top release run |
@@ -110,6 +111,11 @@ Open (figures in `signoff/pending`, `runs/lane-r9.rst`,
   shift, four-state reset on the netlists, full-netlist rate switch, SLVT
   share) have not been run with lane-r9.
 - No release run of either level at this commit.
+- The lane's cells fill 53.12% of its core at the floorplan against the
+  requirements' 52% (within one point): the RTL grew by 2.5% after the
+  freeze and the outline stays frozen, because the locked die area and the
+  top's floorplan rest on it. `make check-floorplan` reports it as a miss
+  listed in `signoff/pending`.
 - Review finding RD7: about 0.4% of searches read a wrong pilot flag at any
   offset, mostly after a later peak inside the PLHEADER replaces the
   stored peak (plan 4.5); not corrected.

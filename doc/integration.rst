@@ -33,8 +33,9 @@ passes, with the bench runs of review findings RV4 and RV5. Its abstract
 equals the one that top-r8 was routed with, so top-r8's database stands
 with its GDS merged again. The top is not signed off: its release run
 (with lane-r8) passed every check but the level check, and against lane-r9
-only its timing, electrical, clock, constraint, equivalence, crossing,
-grid, macro, gate-level and LVS checks have been run, all passing. The
+its timing, electrical, clock, constraint, equivalence, crossing, grid,
+macro, routing, gate-level, LVS, bench, coverage, power and level checks
+have been run, all passing; its DRC, drop and mutants checks have not. The
 tables below give lane-r8 figures where they say so. The misses and the
 checks not yet read are listed in section 11.
 

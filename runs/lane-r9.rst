@@ -127,9 +127,11 @@ difference), so top-r8's database stands and only its GDS was merged
 again. Sign-off runs of the top with lane-r9's views and GDS (``--only``
 with their own output folders) passed parasitics, slack (63 of 63),
 electrical, clocks, constrained, sdc, equiv, crossings, grid, macros,
-gatesim and lvs. No full run of the top was made against lane-r9, so the
-top's DRC, drop, power, function and mutants checks and the level check
-were not run on this pair.
+routing, gatesim, lvs, bench, coverage (93.37% lines, 90.93% branches),
+power (248.9 mW against 244.4 mW with lane-r8) and levels (the lane's run
+says PASS; the pending row for it was removed). No full run of the top was
+made against lane-r9, so the top's DRC, drop and mutants checks were not
+run on this pair.
 
 6 Not run
 =========

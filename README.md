@@ -21,9 +21,11 @@ places the pilot windows exactly, so the bench runs of review findings RV4
 and RV5 now pass. The top keeps its routed database (top-r8 after the
 flavour-swap ECO stage), whose lane abstract matches lane-r9's, with its
 GDS merged again. Against lane-r9 its timing, electrical, clock,
-constraint, equivalence, crossing, grid, macro, gate-level and LVS checks
-pass in `--only` runs, but no full top run has been made against lane-r9,
-so the top is not signed off. The top's last full run (the release run on
+constraint, equivalence, crossing, grid, macro, routing, gate-level, LVS,
+bench, coverage, power (248.9 mW) and level checks pass in `--only` runs,
+but no full top run has been made against lane-r9 (its DRC, drop and
+mutants checks among others are not on record for this pair), so the top
+is not signed off. The top's last full run (the release run on
 commit `8580c4e`, with lane-r8) passed 29 checks and failed only `levels`,
 because lane-r8's run failed.
 
@@ -35,7 +37,7 @@ from top-r8 after the ECO stage with lane-r8 unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | not signed off: no full run against lane-r9; with lane-r8, 29 checks pass and `levels` fails on lane-r8's run; against lane-r9, timing, electrical, clocks, sdc, constrained, equiv, crossings, grid, macros, gatesim and lvs pass (`--only` runs) | top release run, `8580c4e`; `--only` runs, `runs/lane-r9.rst` |
+| Top sign-off | SIGNOFF PASS | not signed off: no full run against lane-r9; with lane-r8, 29 checks pass and `levels` fails on lane-r8's run; against lane-r9, timing, electrical, clocks, sdc, constrained, equiv, crossings, grid, macros, routing, gatesim, lvs, bench, coverage, power and levels pass (`--only` runs); drc, ir and mutants not run | top release run, `8580c4e`; `--only` runs, `runs/lane-r9.rst` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lane-r9); not yet run with `--release` | lane-r9 full run, `8133b78` |
 | Top setup, routed | >= 0 | +5.2 ps wide, +84.3 ps narrow, +150.7 ps shift at SS | top release run |
 | Top hold, routed | >= 0 | +0.7 ps at FF, +21.8 ps at SS, every mode | top release run |
@@ -94,7 +96,8 @@ Closed at this commit:
 - Top timing, electrical, clock, constraint, DRC, LVS, drop, power,
   function and mutant checks, on the release run with lane-r8; timing,
   electrical, clocks, constraints, equivalence, crossings, grid, macros,
-  gate-level simulation and LVS again with lane-r9.
+  routing, gate-level simulation, LVS, bench, coverage, power and the
+  level check again with lane-r9.
 - Top bench checks for two mutant survivors of the release run (a locked
   probe losing two SOFs, case `locked_miss`; the table copy beside report
   writes), each seen failing on a hand-made copy of its mutant.
@@ -105,9 +108,9 @@ Closed at this commit:
 Open (figures in `signoff/pending`, `runs/lane-r9.rst`,
 `runs/release-r8.rst`, `runs/top-r8.rst` and the design review):
 
-- No full top sign-off run against lane-r9: the top's DRC, drop, power,
-  bench, coverage, mutants and level checks have not been run on this
-  pair, and the project's own reports (flat timing, clock report, scan
+- No full top sign-off run against lane-r9: the top's DRC, drop and
+  mutants checks (and the quick lock, design, size, structure, placement,
+  corners, exceptions and record checks) have not been run on this pair, and the project's own reports (flat timing, clock report, scan
   shift, four-state reset on the netlists, full-netlist rate switch, SLVT
   share) have not been run with lane-r9.
 - No release run of either level at this commit.

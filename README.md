@@ -57,7 +57,7 @@ from top-r8 after the ECO stage with lane-r8 unless a row says otherwise.
 | Lane starting utilization | 52% | 53.12% of the frozen core at the floorplan (a listed miss: the RTL grew after the freeze and the outline stays frozen) | `make check-floorplan`, lane-r9 |
 | Lane size | 40,000 cells planned (requirements: 26,000) | 41,011 cells at NUM_HYP = 2 (lane-r8: 40,022) | lane-r9 full run |
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,026 cells | top release run |
-| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 27 of 30 and 15 of 20 with lane-r9's RTL (eight survivors, six of them in the lane's new flag and window logic, which the top bench reaches less than the lane bench) | lane-r9 full run; top `--only mutants` |
+| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 27 of 30 and 15 of 20 with lane-r9's RTL (eight survivors, five of them in the lane's new flag and window logic, which the top bench reaches less than the lane bench) | lane-r9 full run; top `--only mutants` |
 | Coverage | 90% lines and branches | lane 97.0% and 94.8%; top 93.37% and 90.93% with lane-r9's RTL | lane-r9 full run; top `--only bench,coverage` |
 | CI time | about 20 minutes | 36 minutes (2,161 s) on a clean clone of `8580c4e`, 10 of 10 steps passing | `make ci` |
 
@@ -132,11 +132,11 @@ Open (figures in `signoff/pending`, `runs/lane-r9.rst`,
   scalars. The views and the budgets between the levels (review finding
   PW2) are unchanged.
 - Top mutant survivors: the check passes (27 of 30, 15 of 20, `--only`
-  run with lane-r9's RTL), but eight mutants survive, six of them in the
+  run with lane-r9's RTL), but eight mutants survive, five of them in the
   lane's new pilot flag and window logic (in `rtl/bsd_pls_flag.sv` and
   `rtl/bsd_pilot_est.sv`), and the packer bit, test-clock gate and table
   initialization mutants read as unreachable in `runs/release-r8.rst`.
-  The six have no top bench check yet. The release run's survivor 109
+  The five have no top bench check yet. The release run's survivor 109
   (the correlator's fill count after reset) is not reachable from the
   ports, since enabling a probe restarts the count. One of its two
   Yosys jobs was ended by the kernel for lack of memory in every earlier

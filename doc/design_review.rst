@@ -206,8 +206,8 @@ The findings RV1 to RV11 were raised against the specification once it had repla
      - ``time_now`` loses the clock gap and uses the old step at every rate switch (about 200 tu over 20 switches)
      - low
      - step taken from the top mux's ``clk_ack``; the residual loss is stated as 4 to 7 tu per switch to ``clk_narrow`` and 1 to 3 tu per switch to ``clk_wide`` (plan 2.4)
-     - top bench ``rate_switch`` (seed 3), measured with a monitor inside the design (commit ``64edf8f``): 4.36 to 6.36 tu at the switches to ``clk_narrow`` and 1.64 to 2.64 tu at those to ``clk_wide``, both bounds hold, and the monitor fails the run with the step fixed at 2
-     - open: no port shows ``time_now``, and a testbench that reaches inside the design fails sign-off's design check, so no committed test checks the lag
+     - ``make rate-switch-gl`` on the netlists of lane-r9 and top-r8 (20 switches): 4.13 to 6.45 tu at the switches to ``clk_narrow`` and 1.52 to 2.81 tu at those to ``clk_wide``, both bounds hold; the run's bound check failed on a copy of the RTL whose clock mux hands over one ``clk_narrow`` cycle later (7.21 to 8.40 tu at the switches to ``clk_narrow``)
+     - closed
 
 5 Findings on the clock-tree Vt change
 ======================================

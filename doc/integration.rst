@@ -15,40 +15,41 @@ It contains eight probe lanes (``bsd_lane``, hardened on their own) and eight
 pins and views. The lanes' views are handed off as well, for timing and checks
 inside the block.
 
-The top's database is run top-r8 after its flavour-swap ECO stage (``make
-top-vt-eco``), which swapped the threshold-voltage flavour of 22 cells and
-changed no wire. The lane's database is run lane-r8. The release runs of
-both levels (``signoff run --release``, record ``runs/release-r8.rst``),
-the hand-off views and the project's reports were made on these databases.
-Flat timing and the clock report were read on them with the netlists and
-parasitics of an earlier timing-only sign-off run of the same top database;
-where an older table still gives top-r7, it says so. Each
-figure names its run, or the document that it is taken
-from. A figure marked *estimate* rests on the SRAM's typical-only timing and
-power view or on the lane's abstract timing view.
+Release 1.0 consists of run lane-r9 in every lane and run top-r8 after its
+flavour-swap ECO stage (``make top-vt-eco``), which swapped the
+threshold-voltage flavour of 22 cells and changed no wire. top-r8 was
+routed with lane-r8. Its routed database was kept when the lane was built
+again behind its frozen outline, and its GDS was merged again with
+lane-r9's (``make top-lane-refresh``). The release runs of both levels
+(``signoff run --release`` at commit ``6d03119``, record
+``runs/release-r9.rst``) are named the lane release run and the top release
+run below. They, the hand-off views and the project's reports were made on
+these databases, and flat timing and the clock report were read with the
+netlists and parasitics of the two release runs. A figure that no run on
+the release databases measured keeps its older run (lane-r8, top-r7, or
+top-r8 with lane-r8), and says so. Each figure names its run, or the document that it
+is taken from. A figure marked *estimate* rests on the SRAM's typical-only
+timing and power view or on the lane's abstract timing view.
 
-The lane has since been built again (lane-r9, ``runs/lane-r9.rst``) with
-the PLS pilot flag and exact pilot windows, and its full sign-off run
-passes, with the bench runs of review findings RV4 and RV5. Its abstract
-equals the one that top-r8 was routed with, so top-r8's database stands
-with its GDS merged again. The top is not signed off: its release run
-(with lane-r8) passed every check but the level check, and against lane-r9
-its timing, electrical, clock, constraint, equivalence, crossing, grid,
-macro, routing, gate-level, LVS, bench, coverage, power and level checks
-have been run, all passing; its DRC, drop and mutants checks have not. The
-tables below give lane-r8 figures where they say so. The misses and the
-checks not yet read are listed in section 11.
+lane-r9 (``runs/lane-r9.rst``) decodes the PLS pilot flag and places the
+pilot windows exactly, so the bench runs of review findings RV4 and RV5
+pass. Its abstract equals the one that top-r8 was routed with. Both release
+runs end in SIGNOFF PASS, the lane with 28 checks and the top with 30, the
+top's level check among them. Flat timing over both levels, which sign-off
+does not judge, fails hold at the fast corner by up to 5.0 ps and shows
+slews over the cells' 320 ps at lane configuration inputs. These misses and
+the figures not yet measured are listed in section 11.
 
 The outline and the main sizes are given below.
 
 ==========================  ======================  =====================
 Item                        Size                    Source
 ==========================  ======================  =====================
-Die (``bsd_top``)           409.644 x 330.480 um    top-r8 database
-Core                        407.484 x 328.320 um    top-r7 sign-off
-Lane (``bsd_lane``)         89.370 x 126.900 um     lane-r8 sign-off
+Die (``bsd_top``)           409.644 x 330.480 um    top release run
+Core                        407.484 x 328.320 um    top release run
+Lane (``bsd_lane``)         89.370 x 126.900 um     lane release run
 SRAM (``fakeram_256x64``)   16.720 x 42.000 um      kit LEF
-Strip between lane rows     74.520 um high          top-r8 database
+Strip between lane rows     74.520 um high          ``make channels``
 ==========================  ======================  =====================
 
 
@@ -80,7 +81,7 @@ SRAM B of tables 0 to 3   R0      250.992, 294.624, 338.256, 381.888    144.192 
 
 The channels beside the lanes are about 10 um wide, and every plain channel
 is within the specification's 12 um, the widest being 11.106 um (``make
-channels``, top-r8).
+channels`` on the released top-r8).
 
 2.2 Pins
 --------
@@ -144,7 +145,7 @@ With a sideways jog over 12 um (at most 23.4 um)    14
 ------------------------
 
 The top routes signals on M2 to M7 and uses M8 and M9 only for its power
-mesh (top-r8, no signal net above M7 in the final DEF). The global route
+mesh (no signal net above M7 in the top release run). The global route
 takes M8 into its range at no capacity, because the router otherwise treats
 M7 over every lane as blocked, and detailed routing is held to M2 to M7.
 The abstract obstructs M1 to M9 over the whole outline, so the block leaves
@@ -210,9 +211,10 @@ below.
 Insertion and skew are measured on both levels' netlists and extractions from
 the corner pins, by the clock report that ``make handoff`` writes
 (``bsd_top_clock.txt``), and on the lane alone from its own pins
-(``bsd_lane_clock.txt``, lane-r8). The clock report has not been read on
-top-r8, so the block's figures below are those of top-r7 with lane-r8. The
-figures in ps are given below.
+(``bsd_lane_clock.txt``). The figures below are those of ``make
+clock-report`` on top-r8 with lane-r9, read with the netlists and parasitics
+of the two release runs. The clock reports of the release hand-off give the
+same figures. The figures in ps are given below.
 
 .. list-table::
    :header-rows: 1
@@ -226,51 +228,51 @@ figures in ps are given below.
      - Limit
    * - Insertion from the corner pins
      - wide
-     - 530.0
-     - 421.8
-     - 363.6
+     - 540.9
+     - 428.4
+     - 367.6
      - 600
    * - Insertion from the corner pins
      - narrow
-     - 536.0
-     - 426.8
-     - 368.0
+     - 542.1
+     - 430.3
+     - 369.7
      - 600
    * - Skew across the block
      - wide
-     - 72.0
-     - 65.9
-     - 65.0
+     - 85.1
+     - 75.9
+     - 73.1
      - 100
    * - Skew across the block
      - narrow
-     - 75.1
-     - 68.7
-     - 67.2
+     - 93.7
+     - 83.1
+     - 79.5
      - 100
    * - Skew within a lane
      - both
-     - 37.7
-     - 29.7
-     - 26.3
+     - 37.2
+     - 30.3
+     - 28.0
      - 80
    * - Skew of the top's own registers
      - both
-     - 40.7
-     - 39.2
-     - 39.1
+     - 38.1
+     - 35.4
+     - 34.4
      - none
    * - Lane insertion from the lane's pins
      - wide
-     - 223.9
-     - 173.3
-     - 146.5
+     - 217.2
+     - 168.0
+     - 142.2
      - none
    * - Lane insertion from the lane's pins
      - narrow
-     - 227.7
-     - 176.4
-     - 149.4
+     - 214.5
+     - 166.0
+     - 140.7
      - none
    * - Trunk, corner pins to the nine mux taps (tree step of top-r7, placement parasitics)
      - both
@@ -317,8 +319,9 @@ whose view is typical only.
 ----------------
 
 The port budgets of the top are given below with the worst slack that
-sign-off found on them over all modes and corners of the ECO'd top-r8. Input
-figures are the worst of the endpoints whose worst path starts at the port.
+sign-off found on them over all modes and corners in the top release run.
+Input figures are the worst of the endpoints whose worst path starts at the
+port.
 The SDC widens every budget by the reference allowance of section 4.3 on both
 sides (the probes' input delay is 405 ps max and -5 ps min, for example), and
 the slacks are read against the widened budgets. Against the budgets as
@@ -336,8 +339,8 @@ listed, each slack is 5 ps larger.
    * - ``probe_valid``, ``probe_i``, ``probe_q``
      - input 400 max, 0 min
      - same, on ``tclk``
-     - +74.5, wide SS (estimate)
-     - +58.1, wide FF (estimate)
+     - +69.6, wide SS (estimate)
+     - +63.5, wide FF (estimate)
    * - ``rt_ready``
      - input 480 max, 0 min
      - same, on ``tclk``
@@ -361,23 +364,23 @@ listed, each slack is 5 ps larger.
    * - ``scan_in``
      - bounded to 10,000, hold cut
      - input 3,000 max, 0 min
-     - +6,135.3, shift SS (estimate)
+     - +6,132.0, shift SS (estimate)
      - +14.6, shift FF
    * - ``scan_out``
      - bounded to 10,000, hold cut
      - output 3,000 max, 0 min
-     - +6,249.8, shift SS (estimate)
-     - +40.1, shift FF (estimate)
+     - +6,237.5, shift SS (estimate)
+     - +47.3, shift FF (estimate)
 
 The asynchronous inputs carry no budget. They reach only synchronizers,
 asynchronous clears and the gating of the valids, and are bounded by maximum
-delays, listed below with their worst slack at SS (ECO'd top-r8).
+delays, listed below with their worst slack at SS (top release run).
 
 =========================================  ==============  ============
 Path                                       Maximum delay   Worst slack
 =========================================  ==============  ============
-From ``rst_n``, ``rate_sel``, ``presetn``  888.889 ps      +150.7 ps
-``rst_n`` to ``rt_valid``                  1,328.889 ps    +375.8 ps
+From ``rst_n``, ``rate_sel``, ``presetn``  888.889 ps      +152.0 ps
+``rst_n`` to ``rt_valid``                  1,328.889 ps    +375.0 ps
 ``presetn`` to ``pready``                  15,000 ps       +9,842.3 ps
 =========================================  ==============  ============
 
@@ -391,10 +394,9 @@ was the register nearest its tree's mean arrival at the slow corner of
 top-r7. The flow and sign-off name the same register in every mode and
 corner, and so does the SDC that ``make handoff`` writes from these
 constraints. The chip must therefore time its side of each port against that
-register's clock arrival, not against the corner pin. The SDC files handed
-off from top-r7 (section 9) predate the named registers. They carry no
-allowance, and their shift SDC counts from
-``u_retune/entry_input[15][0]$_DFFE_PP_`` instead.
+register's clock arrival, not against the corner pin. The SDC files of the
+release hand-off (section 9) name these registers in every mode and carry
+the allowance described below.
 
 The specification's budgets count from the mean arrival of the clock over
 the level's registers, and a named register stands a few ps off that mean.
@@ -408,8 +410,8 @@ slow corner's register at every corner, while sign-off picks the register
 again at each corner. That difference has not been measured.
 
 The reference registers, each clock's mean arrival from the level's clock
-pins, and the top's register less that mean, in ps, are listed below (the
-ECO'd top-r8 and lane-r8 sign-off).
+pins, and the top's register less that mean, in ps, are listed below (top
+release run and lane release run).
 
 .. list-table::
    :header-rows: 1
@@ -458,26 +460,26 @@ ECO'd top-r8 and lane-r8 sign-off).
    * - lane
      - wide
      - ``clk_wide``
-     - ``g_probe[1].g_hyp[1].u_corr/history_i[4][32]$_DFF_P_``
-     - 186.2
-     - 144.1
-     - 121.6
+     - ``g_probe[1].g_hyp[0].u_corr/history_i[1][2]$_DFF_P_``
+     - 180.0
+     - 138.8
+     - 117.2
      - nearest at SS
    * - lane
      - narrow
      - ``clk_narrow``
-     - ``g_probe[1].g_hyp[1].u_corr/history_i[2][74]$_DFF_P_``
-     - 189.9
-     - 147.1
-     - 124.4
+     - ``g_probe[1].g_hyp[0].u_corr/history_i[1][2]$_DFF_P_``
+     - 177.4
+     - 137.0
+     - 115.8
      - nearest at SS
    * - lane
      - shift
      - ``tclk``
-     - ``g_probe[1].g_hyp[0].u_corr/history_i[4][4]$_DFF_P_``
-     - 179.3
-     - 138.6
-     - 117.3
+     - ``g_probe[0].probe_seen[14]$_DFF_P_``
+     - 173.0
+     - 134.0
+     - 113.3
      - nearest at SS
 
 Every offset of the top's registers is within the allowance. The lane's
@@ -531,11 +533,11 @@ The rate switch ends, and the links reopen, within the times in
    * - RTL bench, worst switch
      - 13.1
      - 16
-     - top-r8 sign-off
+     - top release run
    * - Both levels' netlists, 20 switches at random phase with all lanes busy (zero delay)
      - 14.13 at most, 270 reports checked, none lost
      - 16
-     - ``make rate-switch-gl``, top-r8 with lane-r8
+     - ``make rate-switch-gl``, top-r8 with lane-r9
 
 
 6 Resets
@@ -569,9 +571,9 @@ configuration and reload the tables.
 
 The benches apply both resets at their minimum lengths. The top bench's
 ``resets`` test passes on the RTL, the synthesized netlist and the final
-netlist (top-r8 sign-off). The four-state reset simulation (``make
+netlist (top release run). The four-state reset simulation (``make
 reset-xsim``) passes on the lane RTL, the top RTL, the lane netlist and the
-top netlist (top-r8 with lane-r8). In it no control output is unknown after
+top netlist (top-r8 with lane-r9). In it no control output is unknown after
 both resets are released.
 
 
@@ -584,19 +586,19 @@ static in use. Shift is the only scan mode that is constrained and signed
 off. Capture on ``tclk`` with ``scan_en`` low has no constraints of its own.
 Mux sequencers and the first stages of synchronizers stay off the chains.
 
-The chains of top-r8 with lane-r8 are listed below (``make
+The chains of top-r8 with lane-r9 are listed below (``make
 scan-shift-top``).
 
 ==========================  ====================  ==================
 Chains                      Path                  Flops per chain
 ==========================  ====================  ==================
-0 to 15                     chains 2k and 2k+1    3,196 (even),
-                            through lane k        3,197 (odd)
+0 to 15                     chains 2k and 2k+1    3,277 (even),
+                            through lane k        3,278 (odd)
 16, 17                      top's own flops       2,381, 2,382
 ==========================  ====================  ==================
 
-All 55,907 scan flops are on the chains, and the shift simulation through
-every chain passes with 3,358 shift cycles. The budgets of the scan ports are
+All 57,203 scan flops are on the chains, and the shift simulation through
+every chain passes with 3,439 shift cycles. The budgets of the scan ports are
 given in section 4.2.
 
 
@@ -644,8 +646,8 @@ The power figures are given below.
 ==================  ============================  =====================
 Figure              Value                         Source
 ==================  ============================  =====================
-Lane                22.7 mW                       lane-r8 release run
-Block               244 mW (estimate)             top-r8 release run
+Lane                23.25 mW                      lane release run
+Block               248.9 mW (estimate)           top release run
 SRAM                3 mW each, as specified       specification
 ==================  ============================  =====================
 
@@ -668,29 +670,29 @@ their drops add. The shares and the measured drops are given below.
      - Source
    * - Lane, from the top's M6 to M7 vias to its cells
      - 0.75%
-     - 0.40%
-     - 0.59%
-     - lane-r8 release run
+     - 0.61%
+     - 0.57%
+     - lane release run
    * - Top, bumps to the lanes' pins and the top's cells, pad model
      - 2.25%
-     - 1.19% at ``u_lane7`` (estimate)
-     - 1.04% at ``u_lane0`` (estimate)
-     - top-r8 release run
+     - 1.22% at ``u_lane7`` (estimate)
+     - 1.06% at ``u_lane0`` (estimate)
+     - top release run
    * - Top, as above, one feed point per bump
      - 2.25%
      - 1.78% at ``u_table3/u_sram_b`` (estimate)
      - 1.91% at ``u_table2/u_sram_a`` (estimate)
-     - top-r8, ``signoff run --only ir``
+     - top-r8 with lane-r8, ``signoff run --only ir``
    * - Sum, pad model
      - 3%
-     - 1.59% (estimate)
+     - 1.83% (estimate)
      - 1.63% (estimate)
-     - both runs
+     - both release runs
    * - Sum, one feed point per bump
      - 3%
-     - 2.18% (estimate)
-     - 2.50% (estimate)
-     - both runs
+     - 2.39% (estimate)
+     - 2.48% (estimate)
+     - lane release run, top-r8 with lane-r8
 
 The lane is fed only where the top's M7 straps land on its M6 pins, so the
 drop along the pins between those vias counts in the lane's share (``make
@@ -713,8 +715,8 @@ than its database, when the lane views that the top was timed with are older
 than the lane's database, when a query of a mode's SDC matches nothing, when
 a port budget is left without its reference register, or when the clock
 report does not reach a verdict in every mode and corner. It was run on
-the ECO'd top-r8 with lane-r8 and passed, with its clock report passing in
-every mode and corner.
+the release databases (top-r8 after the ECO stage, with lane-r9) and
+passed, with its clock report passing in every mode and corner.
 
 The views are listed below.
 
@@ -723,13 +725,13 @@ The views are listed below.
    :widths: 14 26 26 34
 
    * - View
-     - Lane (lane-r8)
+     - Lane (lane-r9)
      - Top (top-r8)
      - Made by
    * - GDS
      - ``bsd_lane.gds``
      - ``bsd_top.gds``
-     - the flow's final GDS, copied (``make lane-final`` and ``lane-clock-port-eco``; ``make top-final`` and ``top-pin-bridges``)
+     - the flow's final GDS, copied (``make lane-final`` and ``lane-clock-port-eco``; ``make top-final``, ``top-pin-bridges`` and ``top-lane-refresh``, which merges the lane's GDS again)
    * - LEF abstract
      - ``bsd_lane.lef``
      - ``bsd_top.lef``
@@ -770,7 +772,13 @@ kit. The SDC files are flat, so the chip can read them without the
 The lane's abstract and Liberty views (``build/bsd_lane_views``), with which
 the top was built and signed off, were compared with lane-r8's routed database
 and with the lane master in top-r7's database. The comparison was run once by
-hand in OpenROAD and is not part of the flow. Its results are listed below.
+hand in OpenROAD and is not part of the flow. For lane-r9, ``make
+top-lane-refresh`` compared the new abstract with the lane master in the
+routed top and found no difference (254 pins and 12 obstruction shapes), so
+the rows on the outline, pins and obstructions hold for it as well. The
+LEF's use of the clock pins, the Liberty supply pins and area, and the
+handed-off views were read again on lane-r9's hand-off. The results are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -798,25 +806,25 @@ hand in OpenROAD and is not part of the flow. Its results are listed below.
      - ``VDD`` and ``VSS`` are plain input pins of 0 fF in all three corners, where the LEF gives them as power and ground.
      - differs
    * - Liberty area
-     - 5,756.969 um2, the lane's cell area, against an outline of 11,341.1 um2
+     - 5,892.768 um2 in lane-r9's views (5,756.969 um2 in lane-r8's), about the lane's cell area (5,893.8 um2, lane release run), against an outline of 11,341.1 um2
      - differs
    * - Liberty pins and arcs
      - The same 254 pins and the same arcs in all three corners. The 16 probe bits that the lane does not read (``probe_i`` and ``probe_q`` bits 0 to 3 and 8 to 11) have no arc.
      - match
    * - Handed-off lane views
-     - The LEF is identical to the one in ``build/bsd_lane_views``, and the Liberty files differ only in the order of timing groups. The lane GDS is the one that top-r7's sign-off read.
+     - The LEF of lane-r9 is identical to the one in ``build/bsd_lane_views``, and the Liberty files hold the same lines in another order. The lane GDS is the one that the top release run read.
      - match
 
 Sign-off's ``macros`` check also found no difference between the lane's LEF
-and the layout, or between its Liberty and its LEF (top-r7 sign-off, and
-again in top-r8's full run).
+and the layout, or between its Liberty and its LEF (top-r7 sign-off,
+top-r8's full run, and again with lane-r9 in the top release run).
 
 
 11 Open items
 =============
 
-The items below stand between the block and its sign-off, or are not yet
-known.
+The items below give the state of sign-off, the misses that only the
+project's own reports find, and the figures not yet known.
 
 .. list-table::
    :header-rows: 1
@@ -826,20 +834,26 @@ known.
      - Figure
      - Source
    * - Top sign-off
-     - The release run passes 29 checks, among them slack, electrical, clocks, sdc, drc, lvs, ir, gatesim, coverage and mutants, and fails ``levels`` only, because the lane's run does not pass.
-     - top-r8 release run
+     - SIGNOFF PASS with the release bars, 30 checks, ``levels`` among them on the lane's release run (setup +5.2 ps wide at SS, hold +0.7 ps at FF, 248.9 mW). Eight mutants survive (27 of 30 and 15 of 20 caught), five of them in the lane's pilot-flag and pilot-window logic, for which the top bench has no check. No survivor was tried for equivalence, because the kernel ended the check's second Yosys job.
+     - top release run
    * - Lane sign-off
-     - lane-r9: SIGNOFF PASS, 27 checks (setup +9.7 ps at SS, hold +2.6 ps at FF, drop 0.61% VDD and 0.57% VSS, 23.25 mW). lane-r8's release run had failed its bench on test=period and test=normal_pilots.
-     - lane-r9 full run
+     - SIGNOFF PASS with the release bars, 28 checks (setup +9.7 ps at SS, hold +2.6 ps at FF, drop 0.61% VDD and 0.57% VSS, 23.25 mW). lane-r8's release run had failed its bench on test=period and test=normal_pilots.
+     - lane release run
    * - Lane bench, test=period and test=normal_pilots
      - Both pass on lane-r9 (review findings RV4 and RV5): every report carries the frame length sent at about 1% off the nominal samples per symbol, and the last pilot window of a normal frame is placed exactly. About 0.4% of searches read a wrong pilot flag at any offset (review finding RD7, plan 4.5).
-     - lane-r9 full run
+     - lane release run
+   * - Rebuild from a clean checkout
+     - ``make signoff``, which rebuilds both levels from synthesis, has not been run at commit ``6d03119``. The release databases were built stage by stage, top-r8 before the lane changed.
+     - ``runs/release-r9.rst``
    * - Flat timing over both levels
-     - Passes 66 of 66 limits on top-r8 after the ECO stage (setup +5.2 ps wide, +22.3 ps narrow and shift at SS; hold +0.7 ps at FF). The lane's timing view still reads probe paths about 37 ps better than flat timing (+79.5 ps against +42.2 ps in wide at SS), because it carries no derate (``write_timing_model`` ignores ``set_timing_derate``) and its check arcs are scalars at zero input slew. The budgets between the levels are not yet set from flat timing (design review, PW2).
-     - ``make flat-sta``, top-r8 with lane-r8
-   * - Clock report on top-r8
-     - passes in all six sessions: insertion 540.9 ps wide and 542.1 ps narrow, block skew 79.1 ps and 81.4 ps, lane skew 37.7 ps, at the slow corner (section 3.3 still gives top-r7)
-     - ``make clock-report``, top-r8 with lane-r8
+     - Passes 64 of 66 limits on top-r8 with lane-r9 (setup +5.2 ps wide and +15.9 ps narrow and shift at SS). Hold fails at the fast corner in narrow and shift on two paths from lane 3's packer into the merge buffer: ``u_lane3/u_packer/rpt_data[90]`` to ``u_merge/buffer[0][423]`` at -2.7 ps and -5.0 ps, and ``rpt_data[88]`` to ``buffer[0][421]`` at -0.4 ps and -2.7 ps. Through the lane's view, sign-off reads +6.3 ps and +4.1 ps on the first path. top-r8's hold repair was made against lane-r8's views, with which flat timing passed 66 of 66 (hold +0.7 ps at FF). The lane's timing view also reads probe paths about 37 ps better than flat timing (+79.5 ps against +42.2 ps in wide at SS, top-r8 with lane-r8), because it carries no derate (``write_timing_model`` ignores ``set_timing_derate``) and its check arcs are scalars at zero input slew. The budgets between the levels are not yet set from flat timing (design review, PW2).
+     - ``make flat-sta``, top-r8 with lane-r9; top release run
+   * - Slew at the lanes' configuration inputs
+     - Flat timing lists slews over the cells' 320 ps at the hold buffers on the lanes' configuration inputs: 106 pins at the slow corner (up to 564 ps, at the buffer on ``cfg_spacing[4]`` in ``u_lane7``), 58 at the typical and 51 at the fast corner. One top buffer drives each such net to four lanes. The lane's timing view carries no limit on its inputs, so neither the top's repair nor sign-off's electrical check sees these slews, and flat timing lists them without judging them. They were present with lane-r8 as well (105 pins at the slow corner).
+     - ``make flat-sta``, top-r8 with lane-r9 and with lane-r8
+   * - Clock report on top-r8 with lane-r9
+     - passes in both functional modes at every corner, flat and on the lane alone: insertion 540.9 ps wide and 542.1 ps narrow, block skew 85.1 ps and 93.7 ps, lane skew 37.2 ps, at the slow corner (section 3.3). With lane-r8 the block skew was 79.1 ps and 81.4 ps.
+     - ``make clock-report``, top-r8 with lane-r9
    * - SRAM layout
      - not in the GDS, see section 9
      - none
@@ -854,4 +868,4 @@ known.
      - top-r7 sign-off
    * - Lane Liberty supply pins and clock-pin use
      - see section 10
-     - lane-r8 views
+     - lane-r9 views

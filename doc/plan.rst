@@ -147,26 +147,23 @@ for the whole clock stop before it, so ``time_now`` falls 4 to 7 tu behind at
 each switch to ``clk_narrow`` and 1 to 3 tu behind at each switch to
 ``clk_wide``.
 
-The bounds were measured in the top testbench's run ``rate_switch`` (seed
-3), with a monitor that read ``time_now`` at a lane's pin just before an
-edge of the running clock, before an edge of ``rate_sel`` and four
-``clk_narrow`` cycles after ``rate_mode`` had changed, and compared the
-count with the time between the edges that set it. The figures of its seven
-single switches are given below (commit ``64edf8f``). Edges sent in pairs
-were not measured.
+The bounds are checked at every clock stop by the full-netlist rate-switch
+simulation (``make rate-switch-gl``), which compares the count at a lane's
+``time_now`` pins with the time between the block clock's edges. Its run on
+the netlists of lane-r9 and top-r8 (20 changes of ``rate_mode``, with
+withdrawn and overtaken pairs) gave the figures below, and it failed on a
+copy of the RTL whose clock mux hands over one ``clk_narrow`` cycle later
+(7.21 to 8.40 tu at the switches to ``clk_narrow``).
 
-==============  ========  ============  ==========
-Switch to       Switches  Lost (tu)     Bound (tu)
-==============  ========  ============  ==========
-``clk_narrow``  3         4.36 to 6.36  4 to 7
-``clk_wide``    4         1.64 to 2.64  1 to 3
-==============  ========  ============  ==========
+==============  ============  ==========
+Switch to       Lost (tu)     Bound (tu)
+==============  ============  ==========
+``clk_narrow``  4.13 to 6.45  4 to 7
+``clk_wide``    1.52 to 2.81  1 to 3
+==============  ============  ==========
 
-The monitor failed the run with the step fixed at 2 (13.64 tu behind at
-the first switch). It is not part of the testbench, because no port shows
-``time_now`` and a testbench that reaches inside the design fails
-sign-off's design check and does not build against the flattened
-and gate-level netlists.
+The top testbench cannot check them, because no port shows ``time_now`` and
+sign-off's design check fails a testbench that reaches inside the design.
 
 Every lane registers ``time_now`` at its pin, so a lane's time
 register lags the top's counter by one cycle (2 or 3 tu). All comparisons of

@@ -216,6 +216,24 @@ are not applicable before global routing.
      - 0
      - 0
      - die 89.4 x 126.9
+   * - lane-r9 release
+     - lane-r9 as signed off
+     - ``signoff run --release`` (PASS)
+     - +9.7
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - die 89.4 x 126.9
+   * - top-r8 release with lane-r9
+     - top-r8 after the ECO stage, GDS merged again with lane-r9's
+     - ``signoff run --release`` (PASS)
+     - +5.2 (wide)
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - die 409.6 x 330.5
 
 2 Records
 =========
@@ -247,6 +265,8 @@ are not applicable before global routing.
   of the top's mutants check, and the input slew in the lane's view.
 * ``lane-r9.rst``: the lane with the PLS pilot flag and exact pilot
   windows, its passing sign-off run, and the top's checks against it.
+* ``release-r9.rst``: the release runs of lane-r9 and top-r8, both
+  SIGNOFF PASS, with the top's mutant survivors.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -255,4 +275,5 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r8, and top-r8 after the ECO stage); signoff writes it.
+``--record`` (lane-r9, and top-r8 after the ECO stage with lane-r8); signoff
+writes it.

@@ -1089,6 +1089,12 @@ Case                Cycles   Reports  Commands  Content
 ``pls_missing``     27,400   5        3         lane 0, short 32APSK with pilots at
                                                 S = 2 and short 16APSK with pilots at
                                                 S = 3, every PLS code missing
+``flag_lanes``      22,000   32       16        16 probes, on each lane one probe with
+                                                short 16APSK with pilots 1% short of
+                                                S = 2 and one with short 32APSK with
+                                                pilots at S = 2 and every PLS code
+                                                missing, samples only around each SOF
+                                                and pilot block
 ==================  =======  =======  ========  ==========================================
 
 The lane testbench runs the cases in the runs listed below. Its bench list is
@@ -1112,8 +1118,12 @@ Lane run            Cases
 ``retarget``        ``sof_basic``
 ==================  ======================================================
 
-The top testbench runs ``locked_miss`` after ``narrow_pilots`` in its run
-``narrow_pilots``, because its bench list is full as well.
+The top testbench runs ``locked_miss`` and ``flag_lanes`` after
+``narrow_pilots`` in its run ``narrow_pilots``, because its bench list is full
+as well. In ``flag_lanes`` the generator keeps only frames whose length needs
+the flag: on the first kind of probe an unknown flag would give k = 12, and on
+the second a plain flag would give k = 14, so every lane's flag unit decides
+a report at the top's ports.
 
 In ``weak_sof``, ``narrow_pilots`` and ``locked_miss`` a probe delivers
 samples from the start up to its first SOF, and after that only from 160

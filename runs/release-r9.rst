@@ -162,3 +162,37 @@ at worst).
 * ``make signoff`` from a clean checkout, which rebuilds both levels from
   synthesis, was not run at this commit.
 * The back-annotated scan simulation of review finding RC1 was not run.
+
+6 Top bench after the release
+=============================
+
+The case ``flag_lanes`` (plan 7.2) was added to the top bench's run
+``narrow_pilots`` after the release. On every lane one probe sends short
+16APSK with pilots 1% short of S = 2, whose length only a flag read as
+pilots gives, and the other short 32APSK with pilots whose PLS code is
+never valid, whose length only a flag left unknown gives. Each survivor was
+reproduced on its one instance in a copy of the RTL, switched on by its
+hierarchical name, and the run was read with and without it.
+
+========  =================================================================
+Survivor  Result
+========  =================================================================
+10        caught: ``flag_lanes: command 3 never sent`` (probe 6 reads plain
+          and reports k = 14)
+93        caught: the same line
+105       caught: ``flag_lanes: command 12 never sent`` (probe 2's flag stays
+          unknown and it reports k = 12)
+91        cannot change an output: the mutated ``edge_remainder`` is
+          written only in the last division step, and the register is
+          cleared at the next step or the next start before it is read
+          (``bsd_pilot_est.sv``, lines 257 to 267 and 400 to 437)
+95        cannot change an output: the flag is read only when a search
+          starts, and a count that finishes in that cycle belongs to a
+          stored peak at most about 450 tu earlier, far below the shortest
+          length in tolerance (12,488 tu), so no length is found either way
+========  =================================================================
+
+All twelve top bench runs pass on the RTL with the case (``signoff run
+--only design,bench``), and ``narrow_pilots`` went from about 3 s to
+4.5 s. The top's mutants check has not been run with the new case.
+

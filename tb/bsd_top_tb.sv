@@ -1059,7 +1059,10 @@ module bsd_top_tb;
   // each report is sent when it is due. narrow_pilots runs the same way, but
   // its probes deliver samples only around SOFs and pilot blocks. So does
   // locked_miss, where every probe loses one SOF while locked, gets the next
-  // and loses the one after, and must report every frame that it gets.
+  // and loses the one after, and must report every frame that it gets. In
+  // flag_lanes one probe of each lane gets the length sent only from a pilot
+  // flag read from its PLS code, and the other only from a flag that stays
+  // unknown, because its PLS code is never valid.
   task automatic test_workload(input string name = "all_lanes", input bit throughput = 1'b1);
     logic [63:0] wanted [MAX_COMMANDS];
     int wanted_line [MAX_COMMANDS];
@@ -3018,8 +3021,10 @@ module bsd_top_tb;
       "narrow_pilots": begin
         test_workload("narrow_pilots", 1'b0);
         test_workload("locked_miss", 1'b0);
+        test_workload("flag_lanes", 1'b0);
       end
       "locked_miss":   test_workload("locked_miss", 1'b0);
+      "flag_lanes":    test_workload("flag_lanes", 1'b0);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -518,7 +518,7 @@ def first_maximum(chain):
 def add_stream(case, rng, probe, stream, exact=False, clean=False,
                events=None, single_maximum=False, silent_at=None,
                window_edges=False, window_shift=False, lengths=None,
-               attempts=1000):
+               condition=None, attempts=1000):
     # Random data crosses the threshold now and then, and a false peak
     # between two SOFs keeps the tracker from confirming, so redraw until
     # this probe follows its frames.
@@ -539,6 +539,8 @@ def add_stream(case, rng, probe, stream, exact=False, clean=False,
             good = edge_sensitive(case.config, probe, rendered)
         if good and window_shift:
             good = window_sensitive(case.config, probe, rendered)
+        if good and condition is not None:
+            good = condition(chain)
         if good:
             case.place(probe, rendered, stream)
             return
@@ -1042,10 +1044,129 @@ def missing_figures(case, result):
     return lines
 
 
+# Short 16APSK with pilots 1% short of S = 2, nearer the plain length k = 12
+FLAG_SHORT_CYCLES = round(model.FRAME_LENGTHS[13] * 2 * 0.99)
+
+
+def flag_reference(peak):
+    if abs(peak.correlation_i) >= abs(peak.correlation_q):
+        return peak.correlation_i
+    return peak.correlation_q
+
+
+def flag_needed(chain):
+    """The confirming search reads pilots, and unknown would pick k = 12."""
+    if len(chain.flags) != 1:
+        return False
+    _, pilots = chain.flags[0]
+    _, _, peak, k, interval = chain.events[0]
+    return (pilots is not model.UNKNOWN
+            and chain.search(interval, peak.spacing) != k)
+
+
+def unknown_needed(chain):
+    """The confirming search reads unknown, and plain would pick k = 14."""
+    if len(chain.flags) != 1:
+        return False
+    stored, pilots = chain.flags[0]
+    _, _, peak, k, interval = chain.events[0]
+    return (pilots is model.UNKNOWN
+            and chain.flag_sums(stored) == (0, 0)
+            and flag_reference(stored) > 0
+            and chain.search(interval, peak.spacing, model.PLAIN) != k)
+
+
+def place_sofs(rng, streams, num_cycles, lead_cycles, attempts=100):
+    """First SOFs that keep the reports and due times of probes apart."""
+    for _ in range(attempts):
+        reports = []
+        dues = []
+        for stream in streams:
+            free = []
+            for first in range(800, num_cycles // 4):
+                stream.first_sof = first
+                sofs = stream.sof_cycles(num_cycles + stream.frame_cycles)
+                peaks = stream.peak_cycles(num_cycles)
+                if len(peaks) < 3 or peaks[-1] >= num_cycles - 2 * TAIL:
+                    continue
+
+                # Each report from the second peak on is due one cycle and
+                # the lead before the next SOF.
+                due = [sofs[n + 1] - 1 - lead_cycles
+                       for n in range(1, len(peaks))]
+                if any(abs(cycle - num_cycles) < 2 * SEPARATION
+                       for cycle in due):
+                    continue
+                if all(abs(p - q) >= 2 * SEPARATION
+                       for p in peaks[1:] for q in reports) and \
+                   all(abs(p - q) >= 2 * SEPARATION
+                       for p in due for q in dues):
+                    free.append((first, peaks[1:], due))
+            if not free:
+                break
+            first, peaks, due = free[rng.integers(len(free))]
+            stream.first_sof = first
+            reports.extend(peaks)
+            dues.extend(due)
+        else:
+            return
+    raise RuntimeError("no free SOF positions")
+
+
+def flag_lanes(rng):
+    # Every lane carries one probe whose length only the pilot flag can tell
+    # and one whose PLS code is missing, alternating between the probes of
+    # a lane from one RF input to the next. The first sends short 16APSK
+    # with pilots 1% short of S = 2, which an unknown flag reads as k = 12.
+    # The second sends short 32APSK with pilots and no valid PLS sample, so
+    # the flag must stay unknown, and plain would give k = 14. Samples come
+    # only around each SOF and pilot block, which keeps the case quick in
+    # the top testbench.
+    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
+                          enable=0xFFFF, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x04400000)
+    case = Case("flag_lanes", config, 22000)
+    streams = []
+    for probe in range(model.NUM_PROBES):
+        offset = float(rng.uniform(-8, 8))
+        if (probe // 4 + probe % 2) % 2 == 0:
+            streams.append(TimedStream(2, 13, 0, offset,
+                                       frame_cycles=FLAG_SHORT_CYCLES,
+                                       gated=(160, 40)))
+        else:
+            streams.append(PlsGapStream(2, 15, 0, offset, gated=(160, 40)))
+    place_sofs(rng, streams, case.num_cycles, config.lead // config.step)
+    for probe, stream in enumerate(streams):
+        needed = unknown_needed if stream.k == 15 else flag_needed
+        add_stream(case, rng, probe, stream, clean=True, condition=needed)
+    case.summary = flag_lanes_figures
+    return case
+
+
+def flag_lanes_figures(case, result):
+    lines = []
+    for probe, stream in sorted(case.streams.items()):
+        chain, _ = probe_chain(case, probe)
+        stored, pilots = chain.flags[0]
+        _, _, peak, k, interval = chain.events[0]
+        other = model.PLAIN if stream.k == 15 else model.UNKNOWN
+        picked = [report.length for report in result.probe_reports[probe]]
+        lines.append(f"probe {probe:2d}: k = {stream.k} sent, first SOF "
+                     f"{stream.first_sof}, k = {picked} reported; C "
+                     f"({stored.correlation_i}, {stored.correlation_q}), F "
+                     f"{chain.flag_sums(stored)}, flag {flag_name(pilots)}, "
+                     f"I = {interval} tu, k = "
+                     f"{chain.search(interval, peak.spacing, other)} if "
+                     f"{flag_name(other)}")
+    return lines
+
+
 SHARED_CASES = [sof_basic, mixed_hyp, all_lanes, dr2_burst, noise_only]
 OWN_CASES = [wide_spacing, narrow_spacing, frame_miss, weak_sof,
              narrow_pilots, sof_standard, period_short, period_long,
-             normal_pilots, noise_default, locked_miss, pls_missing]
+             normal_pilots, noise_default, locked_miss, pls_missing,
+             flag_lanes]
 CASES = SHARED_CASES + OWN_CASES
 
 

@@ -134,9 +134,13 @@ Open (figures in `signoff/pending`, `runs/release-r9.rst`,
   because `write_timing_model` carries no derate and its check arcs are
   scalars. The views and the budgets between the levels (review finding
   PW2) are unchanged.
-- Top mutant survivors: the check passes (27 of 30, 15 of 20), with eight
-  survivors. Five lie in the lane's pilot-flag and window logic; the top
-  bench at the release commit has no check for them. The packer bit,
+- Top mutant survivors: the release run's check passes (27 of 30, 15 of
+  20), with eight survivors. Five lie in the lane's pilot-flag and window
+  logic. After the release, the top bench's run `narrow_pilots` gained the
+  case `flag_lanes`, which catches survivors 10, 93 and 105 (each seen
+  failing on a hand-made copy of its mutant on the one instance), and 91
+  and 95 were traced and cannot change an output (`runs/release-r9.rst`,
+  section 6); the mutants check has not been run with the new case. The packer bit,
   test-clock gate and table initialization mutants read as unreachable in
   `runs/release-r8.rst`. The mutants check's second Yosys job was ended by
   the kernel for lack of memory in every top run, so no survivor was tried

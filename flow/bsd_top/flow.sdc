@@ -83,6 +83,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The lanes' views carry no slew limit on their inputs, so repair left the
+# configuration nets to four lanes at up to 616 ps there. The cells' own
+# 320 ps is set on the whole design, which holds the lane pins to it too.
+set_max_transition 320 [current_design]
+
 # ============================================================================
 # Probes and retune port
 # ============================================================================

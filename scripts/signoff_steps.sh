@@ -7,70 +7,108 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff_steps
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
 
+# SIGNOFF_FLAGS=--release applies the release bars to both sign-off runs
+signoff_flags=${SIGNOFF_FLAGS:-}
+
+# ---- step runner --------------------------------------------------------
 # A step passes only on exit status 0 and, for signoff, a verdict that is
-# not FAIL or ERROR. Layout steps stop the run when they fail, since every
-# later step reads their results.
+# not FAIL or ERROR. Steps may run in the background, so each leaves its
+# verdict in a status file, which the summary reads in a fixed order. A step
+# that never started has no status file and fails there.
 step() {
-  local kind="$1" name="$2"
-  shift 2
+  local name="$1"
+  shift
   local log="$out/$name.log"
-  echo "== $name: $*"
   local start=$SECONDS
-  local status=0
-  "$@" >"$log" 2>&1 || status=1
+  local status
+  echo "== $name: start: $*"
+  if "$@" >"$log" 2>&1; then
+    status=PASS
+  else
+    status=FAIL
+  fi
   if grep -qE '^SIGNOFF (FAIL|ERROR)' "$log"; then
-    status=1
+    status=FAIL
   fi
   tail -n 15 "$log"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "== $name: PASS ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAIL ($((SECONDS - start)) s), log $log"
-    if [ "$kind" = layout ]; then
-      echo "failed steps: ${failures[*]}"
-      exit 1
-    fi
-  fi
+  echo "$status $((SECONDS - start))" >"$out/$name.status"
+  echo "== $name: $status ($((SECONDS - start)) s), log $log"
+  [ "$status" = PASS ]
 }
 
 # ---- lane ---------------------------------------------------------------
-step layout lane_route make lane-route
-step layout lane_final make lane-final
-step layout lane_clock_port_eco make lane-clock-port-eco
-step layout lane_views make lane-views
+lane_chain() {
+  step lane_route make lane-route || return 1
+  step lane_final make lane-final || return 1
+  step lane_clock_port_eco make lane-clock-port-eco || return 1
+  step lane_views make lane-views
+}
 
 # ---- top ----------------------------------------------------------------
-step layout top_route make top-route
-step layout top_final make top-final
-step layout top_pin_bridges make top-pin-bridges
-step layout top_bumps make top-bumps
-
-# ---- sign-off -------------------------------------------------------------
-step check signoff_lane signoff run signoff/bsd_lane.toml -j 8
 # The flavour-swap stage reads the routed top's extracted parasitics, so a
-# first timing run precedes it; its own verdict is not judged.
-signoff run signoff/bsd_top.toml -j 6 --only parasitics,slack,electrical \
-  --out build/signoff_routed/bsd_top >"$out/signoff_top_routed.log" 2>&1
-step layout top_vt_eco make top-vt-eco TOP_SIGNOFF_DIR=$PWD/build/signoff_routed/bsd_top
-step check signoff_top  signoff run signoff/bsd_top.toml -j 6
+# timing run precedes it; its own verdict is not judged.
+top_chain() {
+  step top_route make top-route || return 1
+  step top_final make top-final || return 1
+  step top_pin_bridges make top-pin-bridges || return 1
+  step top_bumps make top-bumps || return 1
+  signoff run signoff/bsd_top.toml -j 6 --only parasitics,slack,electrical \
+    --out build/signoff_routed/bsd_top >"$out/signoff_top_routed.log" 2>&1
+  step top_vt_eco make top-vt-eco TOP_SIGNOFF_DIR="$PWD/build/signoff_routed/bsd_top"
+}
 
-# ---- own reports ----------------------------------------------------------
-for target in flat-sta clock-report vt-share channels scan-shift-lane scan-shift-top \
-              reset-xsim rate-switch-gl; do
-  step check "$target" make "$target"
-done
-step check handoff make handoff
+# ---- sequence -----------------------------------------------------------
+# The lane's sign-off runs beside the top's flow (8 threads), at 6 cores.
+# The top's sign-off reads the lane's verdict, and its mutant proof needs
+# most of the memory, so it runs alone.
+lane_chain || { echo "failed: lane layout"; exit 1; }
+
+step signoff_lane signoff run signoff/bsd_lane.toml -j 6 $signoff_flags &
+lane_signoff=$!
+top_chain
+top_status=$?
+wait "$lane_signoff"
+
+if [ "$top_status" -eq 0 ]; then
+  step signoff_top signoff run signoff/bsd_top.toml -j 12 $signoff_flags
+
+  # ---- own reports ------------------------------------------------------
+  # Four groups on their own cores, side by side
+  (step flat-sta make flat-sta REPORT_CORES=0-3 REPORT_THREADS=4
+   step clock-report make clock-report REPORT_CORES=0-3 REPORT_THREADS=4) &
+  (step scan-shift-lane make scan-shift-lane SCAN_CORES=4-8 SCAN_JOBS=5
+   step scan-shift-top make scan-shift-top SCAN_CORES=4-8 SCAN_JOBS=5
+   step reset-xsim make reset-xsim SCAN_CORES=4-8 SCAN_JOBS=5) &
+  (step rate-switch-gl make rate-switch-gl SWITCH_GL_CORES=9-10) &
+  (step vt-share make vt-share REPORT_CORES=11 REPORT_THREADS=1
+   step channels make channels REPORT_CORES=11 REPORT_THREADS=1
+   step handoff make handoff HANDOFF_CORES=12-14) &
+  wait
+fi
 
 # ---- summary ------------------------------------------------------------
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
+steps=(lane_route lane_final lane_clock_port_eco lane_views
+       top_route top_final top_pin_bridges top_bumps top_vt_eco
+       signoff_lane signoff_top
+       flat-sta clock-report scan-shift-lane scan-shift-top reset-xsim
+       rate-switch-gl vt-share channels handoff)
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+  if [ -f "$out/$name.status" ]; then
+    read -r status seconds <"$out/$name.status"
+  else
+    status=FAIL
+    seconds="not run"
+  fi
+  printf '%-20s %-5s %s\n' "$name" "$status" "$seconds"
+  if [ "$status" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

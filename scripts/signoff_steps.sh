@@ -9,8 +9,10 @@ out=build/signoff_steps
 mkdir -p "$out"
 rm -f "$out"/*.status
 
-# SIGNOFF_FLAGS=--release applies the release bars to both sign-off runs
-signoff_flags=${SIGNOFF_FLAGS:-}
+# The databases are new, so the runs write their figures to the record
+# (runs/signoff.csv) by default. A release run compares with it instead:
+# SIGNOFF_FLAGS=--release, once the record is committed.
+signoff_flags=${SIGNOFF_FLAGS:---record}
 
 # ---- step runner --------------------------------------------------------
 # A step passes only on exit status 0 and, for signoff, a verdict that is

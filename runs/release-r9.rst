@@ -194,5 +194,9 @@ Survivor  Result
 
 All twelve top bench runs pass on the RTL with the case (``signoff run
 --only design,bench``), and ``narrow_pilots`` went from about 3 s to
-4.5 s. The top's mutants check has not been run with the new case.
+4.5 s. The top's mutants check, run with the case at ``5c2689e``
+(``--only bench,coverage,mutants``, the same draw), caught 28 of 30 and 17
+of 20; survivors 8, 17, 91, 95 and 104 remain, and its second Yosys job was
+again ended by the kernel. Coverage stayed at 93.37% of lines and 90.93% of
+branches.
 

@@ -58,7 +58,7 @@ the project's own reports, all on lane-r9 and top-r8 as released at
 | Lane starting utilization | 52% | 53.12% of the frozen core at the floorplan (a listed miss: the RTL grew after the freeze and the outline stays frozen) | `make check-floorplan`, lane-r9 |
 | Lane size | 40,000 cells planned (requirements: 26,000) | 41,011 cells at NUM_HYP = 2 | lane release run |
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,026 cells | top release run |
-| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 27 of 30 and 15 of 20 (eight survivors, `runs/release-r9.rst`) | release runs |
+| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 27 of 30 and 15 of 20 (eight survivors, `runs/release-r9.rst`), 28 of 30 and 17 of 20 with the case `flag_lanes` added after the release | release runs; top `--only bench,coverage,mutants` at `5c2689e` |
 | Coverage | 90% lines and branches | lane 97.0% and 94.8%; top 93.37% and 90.93% | release runs |
 | CI time | about 20 minutes | 36 minutes (2,161 s) on a clean clone of `8580c4e`, 10 of 10 steps passing | `make ci` |
 
@@ -140,7 +140,9 @@ Open (figures in `signoff/pending`, `runs/release-r9.rst`,
   case `flag_lanes`, which catches survivors 10, 93 and 105 (each seen
   failing on a hand-made copy of its mutant on the one instance), and 91
   and 95 were traced and cannot change an output (`runs/release-r9.rst`,
-  section 6); the mutants check has not been run with the new case. The packer bit,
+  section 6). With the case, the top's mutants check (an `--only` run,
+  same draw) catches 28 of 30 and 17 of 20, and survivors 8, 17, 91, 95
+  and 104 remain. The packer bit,
   test-clock gate and table initialization mutants read as unreachable in
   `runs/release-r8.rst`. The mutants check's second Yosys job was ended by
   the kernel for lack of memory in every top run, so no survivor was tried

@@ -77,6 +77,11 @@ the generator of the hand-off views (`make handoff`, run on the release
 databases). Its sign-off state is SIGNOFF PASS at both levels with the
 release bars. Its known open items are listed in the next section.
 
+Since the release, the commits after `v1.0` add the top bench's case
+`flag_lanes` (run `narrow_pilots`), the cells' slew limit in the top's
+flow constraints and the reworked `make signoff`; none of them changes the
+RTL or the released databases.
+
 ## What is closed and what is open
 
 Closed at this commit:

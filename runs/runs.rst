@@ -234,6 +234,15 @@ are not applicable before global routing.
      - 0
      - 0
      - die 409.6 x 330.5
+   * - top-r9
+     - top from synthesis against lane-r9's views, the cells' 320 ps slew limit on the design in the flow constraints; flavour-swap ECO stage (35 swaps)
+     - GDS, full sign-off (PASS)
+     - +6.4 (wide, sign-off); -18.2 before the ECO stage
+     - 0 (after the ECO stage)
+     - +2.3 (FF, after the ECO stage)
+     - 0
+     - 0
+     - die 409.6 x 330.5
 
 2 Records
 =========
@@ -267,6 +276,8 @@ are not applicable before global routing.
   windows, its passing sign-off run, and the top's checks against it.
 * ``release-r9.rst``: the release runs of lane-r9 and top-r8, both
   SIGNOFF PASS, with the top's mutant survivors.
+* ``top-r9.rst``: the top from synthesis against lane-r9 with the lane
+  input slew limit, its flat timing and sign-off run.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -275,5 +286,5 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r9, and top-r8 after the ECO stage with lane-r8); signoff
-writes it.
+``--record`` (lane-r9, and top-r9); signoff writes it. The figures of the
+released top-r8 are in ``release-r9.rst``.

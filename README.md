@@ -80,7 +80,14 @@ release bars. Its known open items are listed in the next section.
 Since the release, the commits after `v1.0` add the top bench's case
 `flag_lanes` (run `narrow_pilots`), the cells' slew limit in the top's
 flow constraints and the reworked `make signoff`; none of them changes the
-RTL or the released databases.
+RTL or the released databases. With them the top was built again from
+synthesis against lane-r9's views (run top-r9, `runs/top-r9.rst`, the
+steps of `make signoff` run one by one): its full `signoff run --record`
+at `d9d791a` ends in SIGNOFF PASS (29 checks; setup +6.4 ps, hold +2.3 ps,
+mutants 28 of 30 and 18 of 20), flat timing passes at the slow and fast
+corners (hold +2.3 ps; one lane input pin 0.14 ps over 320 ps), and the
+clock report passes (block skew 81.0 ps and 82.1 ps). Top-r9 is not
+released, and `runs/signoff.csv` now holds its figures.
 
 ## What is closed and what is open
 
@@ -115,7 +122,9 @@ Open (figures in `signoff/pending`, `runs/release-r9.rst`,
   `u_lane3/u_packer/rpt_data[90]` into `u_merge/buffer[0][423]`, where
   sign-off reads +6.3 ps and +4.1 ps through the lane's timing view. With lane-r8 the same report
   passed 66 of 66 (hold +0.7 ps). The view reads these paths better than
-  flat timing, as it does the probe paths (below).
+  flat timing, as it does the probe paths (below). Top-r9, repaired
+  against lane-r9's views, passes flat timing at the slow and fast corners
+  (its typical corner was not run).
 - Flat timing shows slews over the cells' 320 ps limit at the lanes'
   configuration inputs (106 pins at the slow corner, up to 564 ps at
   `u_lane7`'s `cfg_spacing[4]` hold buffer, 51 pins at the fast
@@ -123,9 +132,12 @@ Open (figures in `signoff/pending`, `runs/release-r9.rst`,
   and neither the top flow's repair nor sign-off's electrical check sees
   the limit, because the lane's timing view carries no limit on its
   inputs. The same slews were present with lane-r8. Flat timing lists
-  them but does not judge them.
-- `make signoff` from a clean checkout has not been run; the top has not
-  been rebuilt with lane-r9's views.
+  them but does not judge them. The top's flow constraints now set the
+  cells' limit on the design, and top-r9 has one pin left, 0.14 ps over.
+- `make signoff` from a clean checkout has not been run; top-r9 went
+  through its steps one by one (2 hours 25 minutes to the timing after the
+  ECO stage, 48 minutes of sign-off), and no release run of top-r9 has
+  been made.
 - The lane's cells fill 53.12% of its core at the floorplan against the
   requirements' 52% (within one point): the RTL grew by 2.5% after the
   freeze and the outline stays frozen, because the locked die area and the

@@ -15,30 +15,31 @@ It contains eight probe lanes (``bsd_lane``, hardened on their own) and eight
 pins and views. The lanes' views are handed off as well, for timing and checks
 inside the block.
 
-Release 1.0 consists of run lane-r9 in every lane and run top-r8 after its
-flavour-swap ECO stage (``make top-vt-eco``), which swapped the
-threshold-voltage flavour of 22 cells and changed no wire. top-r8 was
-routed with lane-r8. Its routed database was kept when the lane was built
-again behind its frozen outline, and its GDS was merged again with
-lane-r9's (``make top-lane-refresh``). The release runs of both levels
-(``signoff run --release`` at commit ``6d03119``, record
-``runs/release-r9.rst``) are named the lane release run and the top release
-run below. They, the hand-off views and the project's reports were made on
-these databases, and flat timing and the clock report were read with the
-netlists and parasitics of the two release runs. A figure that no run on
-the release databases measured keeps its older run (lane-r8, top-r7, or
-top-r8 with lane-r8), and says so. Each figure names its run, or the document that it
-is taken from. A figure marked *estimate* rests on the SRAM's typical-only
-timing and power view or on the lane's abstract timing view.
+Release 1.1 consists of run lane-r9 in every lane and run top-r9. top-r9
+is the top built again from synthesis against lane-r9's views, with the
+cells' 320 ps slew limit set on the design in the top's flow constraints,
+and then taken through its flavour-swap ECO stage (``make top-vt-eco``),
+which swapped the threshold-voltage flavour of 35 cells and changed no wire
+(run record of top-r9). The release runs of both levels
+(``signoff run --release`` at commit ``34746e8``, run record of release
+1.1) are named the lane release run and the top release run below. They,
+the hand-off views and the project's reports were made on these databases,
+and flat timing and the clock report were read with the netlists and
+parasitics of the two release runs. A figure that no run on the release
+databases measured keeps its older run (lane-r8, top-r7 or top-r8), and
+says so. Each figure names its run, or the document that it is taken from.
+A figure marked *estimate* rests on the SRAM's typical-only timing and
+power view or on the lane's abstract timing view.
 
 lane-r9 (``runs/lane-r9.rst``) decodes the PLS pilot flag and places the
 pilot windows exactly, so the bench runs of review findings RV4 and RV5
-pass. Its abstract equals the one that top-r8 was routed with. Both release
-runs end in SIGNOFF PASS, the lane with 28 checks and the top with 30, the
-top's level check among them. Flat timing over both levels, which sign-off
-does not judge, fails hold at the fast corner by up to 5.0 ps and shows
-slews over the cells' 320 ps at lane configuration inputs. These misses and
-the figures not yet measured are listed in section 11.
+pass. top-r9 was placed, repaired and routed with lane-r9's own abstract and
+timing views. Both release runs end in SIGNOFF PASS, the lane with 28 checks
+and the top with 30, the top's level check among them. Flat timing over both
+levels, which sign-off does not judge, passes all 66 of its limits. It lists
+one lane input pin 0.14 ps over the cells' 320 ps at the slow corner. This
+pin, the other open items and the figures not yet measured are listed in
+section 11.
 
 The outline and the main sizes are given below.
 
@@ -67,8 +68,8 @@ two SRAMs of a pair. The views are drawn in R0, and all positions below are
 for that orientation, with the origin at the south-west corner of the die.
 
 The macro positions are listed below, in the order of the lane or table
-index. top-r8 was built from top-r7's placement, so they are the same in
-both.
+index. They are read from top-r9's final DEF and are the same as in top-r7
+and top-r8.
 
 ========================  ======  ====================================  ===================
 Instances                 Orient  x of the west edge (um)               y span (um)
@@ -81,13 +82,13 @@ SRAM B of tables 0 to 3   R0      250.992, 294.624, 338.256, 381.888    144.192 
 
 The channels beside the lanes are about 10 um wide, and every plain channel
 is within the specification's 12 um, the widest being 11.106 um (``make
-channels`` on the released top-r8).
+channels`` on top-r9).
 
 2.2 Pins
 --------
 
 Every signal pin lies on the die edge. The pin groups of the abstract are
-given below. top-r8 keeps top-r7's pins.
+given below. top-r9 has the same pins as top-r7 and top-r8.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,8 @@ probe wires therefore reach the pins on M7.
 In top-r8 every probe port net has a straight vertical run over its south
 lane's column. The global route's guides of the 272 nets are summarized
 below (top-r8 record).
-The detailed routes have not been counted in the same way.
+The detailed routes, and the routes of top-r9, have not been counted in the
+same way.
 
 ==================================================  =====
 Vertical run of the probe port net                  Nets
@@ -176,8 +178,8 @@ spacing from M4 up.
 
 ``pclk`` enters on the east edge and feeds the APB domain through a clock
 mux of two gates and an OR, which selects ``tclk`` in scan test. The three
-cells stand together at the centre of the 653 ``pclk`` registers (219.09,
-148.40 um in top-r8) and are held there through the tree builder, so no long
+cells stand together at the centre of the 653 ``pclk`` registers (219.11,
+148.40 um in top-r9) and are held there through the tree builder, so no long
 unbuffered gated clock wire lies ahead of the APB tree. ``tclk`` reaches its
 gate from the nearest trunk stage, at the top's clock mux, and ``pclk`` from
 its pin.
@@ -212,7 +214,7 @@ Insertion and skew are measured on both levels' netlists and extractions from
 the corner pins, by the clock report that ``make handoff`` writes
 (``bsd_top_clock.txt``), and on the lane alone from its own pins
 (``bsd_lane_clock.txt``). The figures below are those of ``make
-clock-report`` on top-r8 with lane-r9, read with the netlists and parasitics
+clock-report`` on top-r9 with lane-r9, read with the netlists and parasitics
 of the two release runs. The clock reports of the release hand-off give the
 same figures. The figures in ps are given below.
 
@@ -228,27 +230,27 @@ same figures. The figures in ps are given below.
      - Limit
    * - Insertion from the corner pins
      - wide
-     - 540.9
-     - 428.4
-     - 367.6
+     - 536.8
+     - 426.2
+     - 367.8
      - 600
    * - Insertion from the corner pins
      - narrow
-     - 542.1
-     - 430.3
-     - 369.7
+     - 533.1
+     - 422.9
+     - 364.8
      - 600
    * - Skew across the block
      - wide
-     - 85.1
-     - 75.9
+     - 81.0
      - 73.1
+     - 72.4
      - 100
    * - Skew across the block
      - narrow
-     - 93.7
-     - 83.1
-     - 79.5
+     - 82.1
+     - 73.6
+     - 72.6
      - 100
    * - Skew within a lane
      - both
@@ -258,9 +260,9 @@ same figures. The figures in ps are given below.
      - 80
    * - Skew of the top's own registers
      - both
-     - 38.1
-     - 35.4
-     - 34.4
+     - 38.2
+     - 36.3
+     - 37.4
      - none
    * - Lane insertion from the lane's pins
      - wide
@@ -274,14 +276,14 @@ same figures. The figures in ps are given below.
      - 166.0
      - 140.7
      - none
-   * - Trunk, corner pins to the nine mux taps (tree step of top-r7, placement parasitics)
+   * - Trunk, corner pins to the nine mux taps (tree step of top-r9, placement parasitics)
      - both
-     - 346.2 to 379.9
+     - 346.0 to 381.4
      - not measured
      - not measured
      - none
 
-At the tree step the two trunks arrive within 0.3 ps of each other at every
+At the tree step the two trunks arrive within 0.4 ps of each other at every
 tap. The clock report covers the wide and narrow modes only, so insertion and
 skew of ``tclk`` in shift are not measured from the corner pins. Sign-off
 gives the mean ``tclk`` arrival at the top's registers (section 4.3).
@@ -339,38 +341,38 @@ listed, each slack is 5 ps larger.
    * - ``probe_valid``, ``probe_i``, ``probe_q``
      - input 400 max, 0 min
      - same, on ``tclk``
-     - +69.6, wide SS (estimate)
-     - +63.5, wide FF (estimate)
+     - +94.1, wide SS (estimate)
+     - +64.9, narrow FF (estimate)
    * - ``rt_ready``
      - input 480 max, 0 min
      - same, on ``tclk``
-     - +54.5, wide SS
-     - +24.4, narrow FF
+     - +39.6, wide SS
+     - +43.1, shift FF
    * - ``rt_valid``, ``rt_cmd``, ``rate_mode``
      - output 440 max, 0 min
      - same, on ``tclk``
-     - +8.9, wide SS
-     - +81.2, wide FF
+     - +76.5, wide SS
+     - +86.2, wide FF
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - input 5,000 max, 0 min on ``pclk``
      - same, on ``tclk``
-     - +3,832.5, shift SS
-     - +89.7, wide FF
+     - +3,845.8, shift SS
+     - +96.9, wide FF
    * - ``prdata``, ``pready``, ``pslverr``
      - output 5,000 max, 0 min on ``pclk``
      - same, on ``tclk``
-     - +4,288.4, wide SS
-     - +80.2, shift FF
+     - +4,308.6, wide SS
+     - +66.4, shift FF
    * - ``scan_in``
      - bounded to 10,000, hold cut
      - input 3,000 max, 0 min
-     - +6,132.0, shift SS (estimate)
-     - +14.6, shift FF
+     - +6,098.4, shift SS (estimate)
+     - +9.0, shift FF
    * - ``scan_out``
      - bounded to 10,000, hold cut
      - output 3,000 max, 0 min
-     - +6,237.5, shift SS (estimate)
-     - +47.3, shift FF (estimate)
+     - +6,275.5, shift SS
+     - +41.8, shift FF (estimate)
 
 The asynchronous inputs carry no budget. They reach only synchronizers,
 asynchronous clears and the gating of the valids, and are bounded by maximum
@@ -379,9 +381,9 @@ delays, listed below with their worst slack at SS (top release run).
 =========================================  ==============  ============
 Path                                       Maximum delay   Worst slack
 =========================================  ==============  ============
-From ``rst_n``, ``rate_sel``, ``presetn``  888.889 ps      +152.0 ps
-``rst_n`` to ``rt_valid``                  1,328.889 ps    +375.0 ps
-``presetn`` to ``pready``                  15,000 ps       +9,842.3 ps
+From ``rst_n``, ``rate_sel``, ``presetn``  888.889 ps      +110.7 ps
+``rst_n`` to ``rt_valid``                  1,328.889 ps    +397.9 ps
+``presetn`` to ``pready``                  15,000 ps       +9,849.3 ps
 =========================================  ==============  ============
 
 4.3 Reference of the budgets
@@ -429,34 +431,34 @@ release run and lane release run).
      - wide
      - ``clk_wide``
      - ``u_slot/record_2[5]$_DFF_P_``
-     - 484.5
-     - 380.8
-     - 324.6
-     - -1.3, -1.7, -2.2
+     - 481.6
+     - 379.1
+     - 323.5
+     - +1.8, +2.2, +2.5
    * - top
      - narrow
      - ``clk_narrow``
      - ``u_slot/record_2[5]$_DFF_P_``
-     - 485.5
-     - 382.5
-     - 326.5
-     - -1.3, -1.7, -2.2
+     - 478.1
+     - 376.1
+     - 320.8
+     - +1.8, +2.2, +2.5
    * - top
      - wide, narrow
      - ``pclk``
      - ``u_apb/apb_wdata[54]$_SDFFE_PP0P_``
-     - 254.0
-     - 193.2
-     - 161.5
-     - -2.8, -2.8, -3.1
+     - 272.1
+     - 207.3
+     - 173.5
+     - +2.5, +2.2, +2.1
    * - top
      - shift
      - ``tclk``
      - ``u_slot/record_2[5]$_DFF_P_``
-     - 483.1
-     - 378.5
-     - 321.7
-     - +2.2, +1.9, +1.6
+     - 490.4
+     - 384.1
+     - 326.2
+     - +5.7, +6.2, +6.6
    * - lane
      - wide
      - ``clk_wide``
@@ -482,10 +484,14 @@ release run and lane release run).
      - 113.3
      - nearest at SS
 
-Every offset of the top's registers is within the allowance. The lane's
-arrivals count from the lane's own clock pins. Its budgets (probes 650 ps max and 15 ps min, other
-inputs and outputs 400 ps, scan 4,000 ps in shift) are the lane's share of
-the links inside the top and do not reach the chip.
+In the wide and narrow modes every offset of the top's registers is within
+the allowance. In shift the ``tclk`` register stands 5.7 to 6.6 ps after the
+mean, up to 1.6 ps beyond the allowance. Every port slack in shift is at
+least +9.0 ps (section 4.2), so each shift budget still holds against the
+mean. The lane's arrivals count from the lane's own clock pins. Its budgets
+(probes 650 ps max and 15 ps min, other inputs and outputs 400 ps, scan
+4,000 ps in shift) are the lane's share of the links inside the top and do
+not reach the chip.
 
 
 5 Channelizer
@@ -537,7 +543,7 @@ The rate switch ends, and the links reopen, within the times in
    * - Both levels' netlists, 20 switches at random phase with all lanes busy (zero delay)
      - 14.13 at most, 270 reports checked, none lost
      - 16
-     - ``make rate-switch-gl``, top-r8 with lane-r9
+     - ``make rate-switch-gl``, top-r9 with lane-r9
 
 
 6 Resets
@@ -573,7 +579,7 @@ The benches apply both resets at their minimum lengths. The top bench's
 ``resets`` test passes on the RTL, the synthesized netlist and the final
 netlist (top release run). The four-state reset simulation (``make
 reset-xsim``) passes on the lane RTL, the top RTL, the lane netlist and the
-top netlist (top-r8 with lane-r9). In it no control output is unknown after
+top netlist (top-r9 with lane-r9). In it no control output is unknown after
 both resets are released.
 
 
@@ -586,7 +592,7 @@ static in use. Shift is the only scan mode that is constrained and signed
 off. Capture on ``tclk`` with ``scan_en`` low has no constraints of its own.
 Mux sequencers and the first stages of synchronizers stay off the chains.
 
-The chains of top-r8 with lane-r9 are listed below (``make
+The chains of top-r9 with lane-r9 are listed below (``make
 scan-shift-top``).
 
 ==========================  ====================  ==================
@@ -609,7 +615,7 @@ given in section 4.2.
 --------
 
 The block's supply pins are its M9 straps. The power grid, by layer, is given
-below (top-r8). Pitches are per rail.
+below (top-r9). Pitches are per rail.
 
 =========  ==================================  ============================
 Layer      Shape                               Where
@@ -715,7 +721,7 @@ than its database, when the lane views that the top was timed with are older
 than the lane's database, when a query of a mode's SDC matches nothing, when
 a port budget is left without its reference register, or when the clock
 report does not reach a verdict in every mode and corner. It was run on
-the release databases (top-r8 after the ECO stage, with lane-r9) and
+the release databases (top-r9 after the ECO stage, with lane-r9) and
 passed, with its clock report passing in every mode and corner.
 
 The views are listed below.
@@ -726,12 +732,12 @@ The views are listed below.
 
    * - View
      - Lane (lane-r9)
-     - Top (top-r8)
+     - Top (top-r9)
      - Made by
    * - GDS
      - ``bsd_lane.gds``
      - ``bsd_top.gds``
-     - the flow's final GDS, copied (``make lane-final`` and ``lane-clock-port-eco``; ``make top-final``, ``top-pin-bridges`` and ``top-lane-refresh``, which merges the lane's GDS again)
+     - the flow's final GDS, copied (``make lane-final`` and ``lane-clock-port-eco``; ``make top-final``, ``top-vt-eco`` and ``top-pin-bridges``)
    * - LEF abstract
      - ``bsd_lane.lef``
      - ``bsd_top.lef``
@@ -774,11 +780,12 @@ the top was built and signed off, were compared with lane-r8's routed database
 and with the lane master in top-r7's database. The comparison was run once by
 hand in OpenROAD and is not part of the flow. For lane-r9, ``make
 top-lane-refresh`` compared the new abstract with the lane master in the
-routed top and found no difference (254 pins and 12 obstruction shapes), so
-the rows on the outline, pins and obstructions hold for it as well. The
-LEF's use of the clock pins, the Liberty supply pins and area, and the
-handed-off views were read again on lane-r9's hand-off. The results are
-listed below.
+routed top-r8 and found no difference (254 pins and 12 obstruction shapes),
+so the rows on the outline, pins and obstructions hold for it as well.
+top-r9 was built with lane-r9's views. The LEF's use of the clock pins, the
+Liberty supply pins and area, and the handed-off views were read again on
+the release hand-off, and the top database's use of the clock pins on
+top-r8. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +824,8 @@ listed below.
 
 Sign-off's ``macros`` check also found no difference between the lane's LEF
 and the layout, or between its Liberty and its LEF (top-r7 sign-off,
-top-r8's full run, and again with lane-r9 in the top release run).
+top-r8's full run, top-r8 with lane-r9 in release 1.0, and the top release
+run).
 
 
 11 Open items
@@ -834,7 +842,7 @@ project's own reports find, and the figures not yet known.
      - Figure
      - Source
    * - Top sign-off
-     - SIGNOFF PASS with the release bars, 30 checks, ``levels`` among them on the lane's release run (setup +5.2 ps wide at SS, hold +0.7 ps at FF, 248.9 mW). Eight mutants survive (27 of 30 and 15 of 20 caught), five of them in the lane's pilot-flag and pilot-window logic, for which the top bench has no check. No survivor was tried for equivalence, because the kernel ended the check's second Yosys job.
+     - SIGNOFF PASS with the release bars, 30 checks, ``levels`` among them on the lane's release run (setup +6.4 ps wide at SS, hold +2.3 ps in shift at FF, 248.9 mW). The mutants check caught 28 of 30, and 17 of 20 in control logic, with survivors 8, 17, 91, 95 and 104. The kernel ended both Yosys jobs of the check, so no survivor was tried for equivalence, and the check passed on the caught counts alone. The sign-off run of top-r9 at ``d9d791a`` had proved survivor 91 equivalent.
      - top release run
    * - Lane sign-off
      - SIGNOFF PASS with the release bars, 28 checks (setup +9.7 ps at SS, hold +2.6 ps at FF, drop 0.61% VDD and 0.57% VSS, 23.25 mW). lane-r8's release run had failed its bench on test=period and test=normal_pilots.
@@ -843,17 +851,29 @@ project's own reports find, and the figures not yet known.
      - Both pass on lane-r9 (review findings RV4 and RV5): every report carries the frame length sent at about 1% off the nominal samples per symbol, and the last pilot window of a normal frame is placed exactly. About 0.4% of searches read a wrong pilot flag at any offset (review finding RD7, plan 4.5).
      - lane release run
    * - Rebuild from a clean checkout
-     - ``make signoff``, which rebuilds both levels from synthesis, has not been run at commit ``6d03119``. The release databases were built stage by stage, top-r8 before the lane changed.
-     - ``runs/release-r9.rst``
+     - ``make signoff`` from a clean checkout of ``34746e8`` rebuilt both levels from synthesis to GDS, ECO stage included, and passed all 20 of its steps: the lane's sign-off (SIGNOFF PASS, 27 checks), the top's sign-off (SIGNOFF PASS, 29 checks) and every project report (flat timing, clock report, scan shift of both levels, four-state reset, full-netlist rate switch, SLVT share, channels, hand-off). Its figures equal those of the release runs and of the reports on the release databases. The lane release run read the lane database of this rebuild, and the top release run read top-r9's database, which was built step by step and has the same placement and routed timing as the rebuild.
+     - run record of release 1.1
    * - Flat timing over both levels
-     - Passes 64 of 66 limits on top-r8 with lane-r9 (setup +5.2 ps wide and +15.9 ps narrow and shift at SS). Hold fails at the fast corner in narrow and shift on two paths from lane 3's packer into the merge buffer: ``u_lane3/u_packer/rpt_data[90]`` to ``u_merge/buffer[0][423]`` at -2.7 ps and -5.0 ps, and ``rpt_data[88]`` to ``buffer[0][421]`` at -0.4 ps and -2.7 ps. Through the lane's view, sign-off reads +6.3 ps and +4.1 ps on the first path. top-r8's hold repair was made against lane-r8's views, with which flat timing passed 66 of 66 (hold +0.7 ps at FF). The lane's timing view also reads probe paths about 37 ps better than flat timing (+79.5 ps against +42.2 ps in wide at SS, top-r8 with lane-r8), because it carries no derate (``write_timing_model`` ignores ``set_timing_derate``) and its check arcs are scalars at zero input slew. The budgets between the levels are not yet set from flat timing (design review, PW2).
-     - ``make flat-sta``, top-r8 with lane-r9; top release run
+     - Passes 66 of 66 limits on top-r9 with lane-r9 (setup +6.4 ps wide and +52.3 ps narrow and shift at SS, hold at FF +2.6 ps in wide and narrow and +2.3 ps in shift).
+     - ``make flat-sta``, top-r9 with lane-r9
+   * - Lane timing view against flat timing
+     - The lane's timing view reads probe paths about 37 ps better than flat timing (+79.5 ps against +42.2 ps in wide at SS, top-r8 with lane-r8), because it carries no derate (``write_timing_model`` ignores ``set_timing_derate``) and its check arcs are scalars at zero input slew. Flat timing passes with top-r9, so the gap costs no limit in this release. The budgets between the levels are not yet set from flat timing (design review, PW2).
+     - sign-off and ``make flat-sta``, top-r8 with lane-r8; ``make flat-sta``, top-r9 with lane-r9
    * - Slew at the lanes' configuration inputs
-     - Flat timing lists slews over the cells' 320 ps at the hold buffers on the lanes' configuration inputs: 106 pins at the slow corner (up to 564 ps, at the buffer on ``cfg_spacing[4]`` in ``u_lane7``), 58 at the typical and 51 at the fast corner. One top buffer drives each such net to four lanes. The lane's timing view carries no limit on its inputs, so neither the top's repair nor sign-off's electrical check sees these slews, and flat timing lists them without judging them. They were present with lane-r8 as well (105 pins at the slow corner).
-     - ``make flat-sta``, top-r8 with lane-r9 and with lane-r8
-   * - Clock report on top-r8 with lane-r9
-     - passes in both functional modes at every corner, flat and on the lane alone: insertion 540.9 ps wide and 542.1 ps narrow, block skew 85.1 ps and 93.7 ps, lane skew 37.2 ps, at the slow corner (section 3.3). With lane-r8 the block skew was 79.1 ps and 81.4 ps.
-     - ``make clock-report``, top-r8 with lane-r9
+     - Flat timing lists one lane input pin over the cells' 320 ps, ``u_lane6/hold5181/A`` on ``cfg_center[16]`` at 320.14 ps (0.14 ps over), at the slow corner only. The lane's timing view carries no limit on its inputs, so sign-off's electrical check does not see these pins, and flat timing lists them without judging them. Only the top's flow constraints, which set the cells' 320 ps on the design, hold them to the limit.
+     - ``make flat-sta``, top-r9 with lane-r9
+   * - Clock report on top-r9 with lane-r9
+     - passes in both functional modes at every corner, flat and on the lane alone (90 of 90 limits): insertion 536.8 ps wide and 533.1 ps narrow, block skew 81.0 ps and 82.1 ps, lane skew 37.2 ps, at the slow corner (section 3.3). With top-r8 and lane-r9 the block skew was 85.1 ps and 93.7 ps.
+     - ``make clock-report``, top-r9 with lane-r9
+   * - Lane utilization at the floorplan
+     - 53.12% of the frozen core against the specification's 52% (within one point). The lane's RTL grew after the freeze (41,011 cells against 40,022), and the outline stays frozen at lane-r8's core, on which the locked die area and the top's floorplan rest.
+     - ``make check-floorplan``, lane-r9
+   * - Back-annotated scan simulation (design review, RC1)
+     - not run. Sign-off's hold in shift passes at every corner (worst +2.3 ps at FF), and the shift simulation without cell delays passes (section 7).
+     - top release run
+   * - CI time
+     - about 34 minutes (2,013 s) against the 20 minutes aimed at. The floor is the top's mutants check.
+     - landing run of ``34746e8``
    * - SRAM layout
      - not in the GDS, see section 9
      - none

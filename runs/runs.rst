@@ -243,6 +243,24 @@ are not applicable before global routing.
      - 0
      - 0
      - die 409.6 x 330.5
+   * - make signoff (lane-r9, top-r9)
+     - both levels rebuilt from a clean checkout of ``34746e8`` by ``make signoff``
+     - GDS, full sign-off at both levels (PASS), every project report (PASS)
+     - +9.7 (lane), +6.4 (top, wide)
+     - 0
+     - +2.6 (lane, FF), +2.3 (top, FF)
+     - 0
+     - 0
+     - die 409.6 x 330.5
+   * - lane-r9 and top-r9 release
+     - release 1.1
+     - ``signoff run --release`` at both levels (PASS)
+     - +9.7 (lane), +6.4 (top, wide)
+     - 0
+     - +2.6 (lane, FF), +2.3 (top, FF)
+     - 0
+     - 0
+     - die 409.6 x 330.5
 
 2 Records
 =========
@@ -278,6 +296,9 @@ are not applicable before global routing.
   SIGNOFF PASS, with the top's mutant survivors.
 * ``top-r9.rst``: the top from synthesis against lane-r9 with the lane
   input slew limit, its flat timing and sign-off run.
+* ``release-1.1.rst``: the first ``make signoff`` from a clean checkout,
+  and the release runs of lane-r9 and top-r9 (release 1.1) with the
+  project's reports on them.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -286,5 +307,6 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r9, and top-r9); signoff writes it. The figures of the
-released top-r8 are in ``release-r9.rst``.
+``--record`` (lane-r9 and top-r9, written again unchanged by ``make
+signoff``); signoff writes it. The figures of top-r8, released in version
+1.0, are in ``release-r9.rst``.

@@ -9,38 +9,33 @@ take. It is implemented in ASAP7 at 1.125 GHz as eight hardened probe lanes
 
 ![Routed top](runs/img/bsd_top_final.png)
 
-The picture is the routed top of run top-r8 as released (eight lanes in two
+The picture is the routed top of run top-r9 as released (eight lanes in two
 rows, shown as their abstracts under the top's grid, and the strip between
 them), from the flow's final report.
 
-**Status: version 1.0 is released (tag `v1.0`). Both levels pass
-`signoff run --release` (SIGNOFF PASS) at commit `6d03119`**, the lane
-(run lane-r9) with 28 checks and the top (top-r8 after the flavour-swap ECO
-stage, with lane-r9 in every lane) with 30 checks (record
-`runs/release-r9.rst`). The databases were built stage by stage from the
-committed flow: lane-r9 from synthesis at `8133b78`, and top-r8 before the
-lane changed behind its frozen outline, so its lane abstract was checked
-against lane-r9's and its GDS merged again. One `make signoff` from a clean
-checkout has not been run. The project's flat timing finds two misses
-that sign-off, which times the lanes through their views, does not see: it
-fails 2 of 66 limits (hold at the fast corner, -2.7 ps narrow and -5.0 ps
-shift, from lane 3's report outputs into the merge buffer), and it shows
-slews up to 564 ps against the cells' 320 ps at 106 lane configuration
-inputs at the slow corner. Both are listed under the open items.
+**Status: version 1.1 is released (tag `v1.1`). Both levels pass
+`signoff run --release` (SIGNOFF PASS) at commit `34746e8`**, the lane
+(run lane-r9) with 28 checks and the top (run top-r9, built from synthesis
+against lane-r9's views, after the flavour-swap ECO stage) with 30 checks
+(record `runs/release-1.1.rst`). One `make signoff` from a clean checkout
+of the same commit rebuilt both levels from synthesis to GDS, ECO stage
+included, gave SIGNOFF PASS at both levels with the same figures, and
+every project report passed on its databases. Flat timing of the two
+levels passes all 66 of its limits on the release databases.
 
 ## Targets and results
 
-The table compares the specification's targets with the release runs and
-the project's own reports, all on lane-r9 and top-r8 as released at
-`6d03119`, unless a row says otherwise.
+The table compares the specification's targets with the release runs of
+version 1.1 and the project's own reports, all on lane-r9 and top-r9 at
+`34746e8`, unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with release bars, 30 checks | top release run, `6d03119` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with release bars, 28 checks | lane release run, `6d03119` |
-| Top setup, routed | >= 0 | +5.2 ps wide, +84.3 ps narrow, +152.0 ps shift at SS | top release run |
-| Top hold, routed | >= 0 | +0.7 ps at FF, +21.8 ps at SS, every mode | top release run |
-| Top slew, capacitance, clocks | as specified | electrical 19 of 19, clocks 21 of 21, sdc 32 of 32; flat timing shows 106 lane configuration inputs over 320 ps at the slow corner (up to 564 ps), which no check judges | top release run; `make flat-sta` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with release bars, 30 checks | top release run, `34746e8` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS with release bars, 28 checks | lane release run, `34746e8` |
+| Top setup, routed | >= 0 | +6.4 ps wide, +110.7 ps narrow and shift at SS | top release run |
+| Top hold, routed | >= 0 | +2.3 ps at FF (shift), +5.6 ps (wide, narrow); +18.3 ps at SS | top release run |
+| Top slew, capacitance, clocks | as specified | electrical 19 of 19 (worst slew 319.4 ps), clocks 21 of 21, sdc 32 of 32; flat timing lists one lane input pin at 320.14 ps against 320 ps at the slow corner, which no check judges | top release run; `make flat-sta` |
 | Top DRC, LVS | clean | 258 rules on 279 windows, no violation; LVS 7 of 7 | top release run |
 | Lane setup / hold, routed | >= 0 | +9.7 ps (SS) / +2.6 ps (FF) | lane release run |
 | Lane DRC, LVS | clean | 258 rules on 36 windows, no violation; LVS 7 of 7 | lane release run |
@@ -48,64 +43,69 @@ the project's own reports, all on lane-r9 and top-r8 as released at
 | IR drop, lane share (top's vias to cells) | <= 0.75% | 0.61% VDD, 0.57% VSS | lane release run |
 | IR drop, both levels | <= 3% | 2.39% VDD, 2.48% VSS from single feed points (estimate: the two rows above) | sum of the two runs above |
 | Power | none stated | 248.9 mW (workload, wide, TT), each lane 23.25 mW | top release run |
-| SLVT share | <= 35% | 25.29% of the block (lane 24.68%, top 31.23%) | `make vt-share` |
+| SLVT share | <= 35% | 25.21% of the block (lane 24.68%, top 30.17%) | `make vt-share` |
 | Channels | <= 12 um | pass | `make channels` |
 | Rate switch, full netlist | 16 clk_narrow cycles | 14.13 cycles, 270 reports, none lost; time base 4.13 to 6.45 tu lost per switch to narrow, 1.52 to 2.81 tu to wide (bounds 4 to 7, 1 to 3) | `make rate-switch-gl` |
 | Scan shift, routed lane and top | every chain | lane 6,555 flops, top 57,203 flops on 18 chains, pass | `make scan-shift-lane`, `scan-shift-top` |
 | Four-state reset | no control output unknown | lane RTL, top RTL, lane netlist and top netlist pass | `make reset-xsim` |
-| Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 540.9 ps wide, 542.1 ps narrow; 37.2 ps in a lane; 85.1 ps and 93.7 ps across the block at the slow corner (lane-r8: 79.1 ps and 81.4 ps) | `make clock-report` |
-| Flat timing, all levels | >= 0 in every mode and corner | 64 of 66 limits pass; setup +5.2 ps (wide, slow); hold -2.7 ps (narrow, fast) and -5.0 ps (shift, fast) fail | `make flat-sta` |
+| Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 536.8 ps wide, 533.1 ps narrow; 37.2 ps in a lane; 81.0 ps and 82.1 ps across the block at the slow corner | `make clock-report` |
+| Flat timing, all levels | >= 0 in every mode and corner | 66 of 66 limits pass; setup +6.4 ps (wide, slow); hold +2.3 ps (shift, fast) | `make flat-sta` |
 | Lane starting utilization | 52% | 53.12% of the frozen core at the floorplan (a listed miss: the RTL grew after the freeze and the outline stays frozen) | `make check-floorplan`, lane-r9 |
 | Lane size | 40,000 cells planned (requirements: 26,000) | 41,011 cells at NUM_HYP = 2 | lane release run |
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,026 cells | top release run |
-| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 27 of 30 and 15 of 20 (eight survivors, `runs/release-r9.rst`), 28 of 30 and 17 of 20 with the case `flag_lanes` added after the release | release runs; top `--only bench,coverage,mutants` at `5c2689e` |
+| Mutants | 26 of 30, 14 of 20 (top); 85% and 70% (lane) | lane 29 of 30 and 18 of 20 (three survivors unreachable, `runs/lane-r9.rst`); top 28 of 30 and 17 of 20 (survivors 8, 17, 91, 95 and 104, read in `runs/release-r8.rst` and `runs/release-r9.rst`) | release runs |
 | Coverage | 90% lines and branches | lane 97.0% and 94.8%; top 93.37% and 90.93% | release runs |
-| CI time | about 20 minutes | 36 minutes (2,161 s) on a clean clone of `8580c4e`, 10 of 10 steps passing | `make ci` |
+| CI time | about 20 minutes | 34 minutes (2,013 s) in the landing run of `34746e8`, 10 of 10 steps passing | `make ci` |
 
 The project's reports were run on the release databases, flat timing and
-the clock report with the parasitics and netlists of the two release runs.
+the clock report with the netlists and parasitics of the two release runs.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the commit tagged `v1.0`. Its design, tests, constraints
-and flow are those of `6d03119`, at which both release runs passed, and it
-adds only the release records and documents to that commit. It
-contains the RTL of both levels and their testbenches, the constraints of
-the three modes, the flow scripts from synthesis to the ECO stage, the
-sign-off configurations, the integration notes (`doc/integration.rst`) and
-the generator of the hand-off views (`make handoff`, run on the release
-databases). Its sign-off state is SIGNOFF PASS at both levels with the
-release bars. Its known open items are listed in the next section.
+Version 1.1 is the commit tagged `v1.1`. Its design, tests, constraints
+and flow are those of `34746e8`, at which both release runs passed, and it
+adds only the release records and documents to that commit. Against
+version 1.0 it carries a new top database (run top-r9): the top was built
+again from synthesis against lane-r9's timing views, with the cells' 320 ps
+slew limit set on the design in the top's flow constraints. This removes
+the two flat hold misses of version 1.0 (-2.7 ps narrow and -5.0 ps shift
+at the fast corner, from lane 3's report outputs into the merge buffer)
+and all but one of its 106 lane input slews over the limit. The top bench
+gained the case `flag_lanes`, and `make signoff` runs the lane's sign-off
+beside the top's flow. The RTL of both levels and the lane database are
+those of version 1.0. The release contains the RTL of both levels and
+their testbenches, the constraints of the three modes, the flow scripts
+from synthesis to the ECO stage, the sign-off configurations, the
+integration notes (`doc/integration.rst`) and the generator of the
+hand-off views (`make handoff`, run on the release databases). Its
+sign-off state is SIGNOFF PASS at both levels with the release bars. Its
+known open items are listed in the next section.
 
-Since the release, the commits after `v1.0` add the top bench's case
-`flag_lanes` (run `narrow_pilots`), the cells' slew limit in the top's
-flow constraints and the reworked `make signoff`; none of them changes the
-RTL or the released databases. With them the top was built again from
-synthesis against lane-r9's views (run top-r9, `runs/top-r9.rst`, the
-steps of `make signoff` run one by one): its full `signoff run --record`
-at `d9d791a` ends in SIGNOFF PASS (29 checks; setup +6.4 ps, hold +2.3 ps,
-mutants 28 of 30 and 18 of 20), flat timing passes at the slow and fast
-corners (hold +2.3 ps; one lane input pin 0.14 ps over 320 ps), and the
-clock report passes (block skew 81.0 ps and 82.1 ps). Top-r9 is not
-released, and `runs/signoff.csv` now holds its figures.
+Version 1.0 (tag `v1.0`, release runs at `6d03119`, `runs/release-r9.rst`)
+carries lane-r9 and top-r8, and is superseded by 1.1.
 
 ## What is closed and what is open
 
 Closed at this commit:
 
 - Both levels pass `signoff run --release`: the lane (lane-r9) and the top
-  (top-r8 after the ECO stage, with lane-r9), `runs/release-r9.rst`.
+  (top-r9 after the ECO stage), `runs/release-1.1.rst`.
+- One `make signoff` from a clean checkout of `34746e8` rebuilt both
+  levels to GDS and passed every step: SIGNOFF PASS at both levels and
+  every project report (`runs/release-1.1.rst`, section 1).
+- Flat timing of both levels passes 66 of 66 limits on the release
+  databases (hold +2.3 ps at the fast corner), and the clock report passes
+  on them.
 - The lane decodes the pilot bit of the PLS code after each peak (plan
   4.5), and places every pilot window edge exactly from the interval and
   the frame length (plan 4.6). A review of that change gave RD1 to RD7;
   RD1 to RD6 are closed on lane-r9's run.
 - The lane's outline is frozen at lane-r8's core, so the routed top keeps
-  its database when the lane changes (`make top-lane-refresh` checks the
+  its floorplan when the lane changes (`make top-lane-refresh` checks the
   abstract against the master in the top, and merges the GDS again).
-- Top bench checks for survivors 96 and 97 of top-r8's first release run
-  (a locked probe losing two SOFs, case `locked_miss`; the table copy
-  beside report writes), each seen failing on a hand-made copy of its
-  mutant.
+- Top bench checks for top mutant survivors 96 and 97 (case `locked_miss`;
+  the table copy beside report writes) and 10, 93 and 105 (case
+  `flag_lanes`), each seen failing on a hand-made copy of its mutant.
 - The project's reports on the release databases: SLVT share, channels,
   full-netlist rate switch with the time base's loss at each switch
   (review finding RV11), scan shift of both levels, four-state reset of
@@ -114,30 +114,20 @@ Closed at this commit:
   PW3 to PW5, PB1 to PB8, RC2 to RC8 and RD1 to RD6 (doc/design_review.rst,
   each with its run).
 
-Open (figures in `signoff/pending`, `runs/release-r9.rst`,
-`runs/lane-r9.rst`, `runs/top-r8.rst` and the design review):
+Open (figures in `signoff/pending`, `runs/release-1.1.rst`,
+`runs/lane-r9.rst`, `runs/top-r9.rst` and the design review):
 
-- Flat timing fails 2 of its 66 limits on the release databases: hold at
-  the fast corner is -2.7 ps in narrow and -5.0 ps in shift, from
-  `u_lane3/u_packer/rpt_data[90]` into `u_merge/buffer[0][423]`, where
-  sign-off reads +6.3 ps and +4.1 ps through the lane's timing view. With lane-r8 the same report
-  passed 66 of 66 (hold +0.7 ps). The view reads these paths better than
-  flat timing, as it does the probe paths (below). Top-r9, repaired
-  against lane-r9's views, passes flat timing at the slow and fast corners
-  (its typical corner was not run).
-- Flat timing shows slews over the cells' 320 ps limit at the lanes'
-  configuration inputs (106 pins at the slow corner, up to 564 ps at
-  `u_lane7`'s `cfg_spacing[4]` hold buffer, 51 pins at the fast
-  corner). The top drives each such net to four lanes through one buffer,
-  and neither the top flow's repair nor sign-off's electrical check sees
-  the limit, because the lane's timing view carries no limit on its
-  inputs. The same slews were present with lane-r8. Flat timing lists
-  them but does not judge them. The top's flow constraints now set the
-  cells' limit on the design, and top-r9 has one pin left, 0.14 ps over.
-- `make signoff` from a clean checkout has not been run; top-r9 went
-  through its steps one by one (2 hours 25 minutes to the timing after the
-  ECO stage, 48 minutes of sign-off), and no release run of top-r9 has
-  been made.
+- Flat timing lists one lane input pin over the cells' 320 ps limit at the
+  slow corner (`u_lane6/hold5181/A`, 320.14 ps), which no check judges;
+  none at the typical and fast corners. The lane's timing view carries no
+  limit on its inputs, so only the top's flow constraints hold them.
+- The lane's timing view reads paths at its pins better than flat timing:
+  probe paths by about 37 ps (top-r8, wide, slow: +79.5 ps through the
+  view, +42.2 ps flat), because `write_timing_model` carries no derate and
+  its check arcs are scalars, and lane 3's report outputs by about 9 ps at
+  the fast corner (top-r8 with lane-r9). Flat timing is the reference, and
+  it passes on the release. The budgets between the levels (review finding
+  PW2) are not yet set from it.
 - The lane's cells fill 53.12% of its core at the floorplan against the
   requirements' 52% (within one point): the RTL grew by 2.5% after the
   freeze and the outline stays frozen, because the locked die area and the
@@ -146,28 +136,17 @@ Open (figures in `signoff/pending`, `runs/release-r9.rst`,
 - Review finding RD7: about 0.4% of searches read a wrong pilot flag at any
   offset, mostly after a later peak inside the PLHEADER replaces the
   stored peak (plan 4.5); not corrected.
-- The lane's timing view reads probe paths about 37 ps better than flat
-  timing (top-r8, wide, slow: +79.5 ps through the view, +42.2 ps flat),
-  because `write_timing_model` carries no derate and its check arcs are
-  scalars. The views and the budgets between the levels (review finding
-  PW2) are unchanged.
-- Top mutant survivors: the release run's check passes (27 of 30, 15 of
-  20), with eight survivors. Five lie in the lane's pilot-flag and window
-  logic. After the release, the top bench's run `narrow_pilots` gained the
-  case `flag_lanes`, which catches survivors 10, 93 and 105 (each seen
-  failing on a hand-made copy of its mutant on the one instance), and 91
-  and 95 were traced and cannot change an output (`runs/release-r9.rst`,
-  section 6). With the case, the top's mutants check (an `--only` run,
-  same draw) catches 28 of 30 and 17 of 20, and survivors 8, 17, 91, 95
-  and 104 remain. The packer bit,
-  test-clock gate and table initialization mutants read as unreachable in
-  `runs/release-r8.rst`. The mutants check's second Yosys job was ended by
-  the kernel for lack of memory in every top run, so no survivor was tried
-  for equivalence.
+- Top mutant survivors 8, 17, 91, 95 and 104: 8, 17 and 104 read as
+  unreachable from specified inputs (`runs/release-r8.rst`), 91 and 95 were
+  traced and cannot change an output (`runs/release-r9.rst`, section 6), and
+  91 was proved equivalent in top-r9's record run. The mutants check's
+  Yosys jobs were ended by the kernel for lack of memory in every top run
+  (both of them in the release run), so its proofs are incomplete.
 - The general ECO stage with incremental routing (`make top-eco`,
   `lane-eco`) has been tried only on a copy of top-r7.
-- CI takes about 36 minutes against the requirements' 20; its floor is the
-  top's mutants check.
+- CI takes about 34 minutes against the requirements' 20; its floor is the
+  top's mutants check, whose proof netlist alone is one single-threaded
+  Yosys step of about 26 minutes.
 - The back-annotated scan simulation of review finding RC1 has not been
   run.
 - Review findings RD7, PW2 and RC1 are open.
@@ -183,7 +162,7 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 36 minutes |
+| `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 34 minutes |
 | `make` | both levels to GDS and their hand-off views |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own reports |
 | `make handoff`, `handoff-lane`, `handoff-top` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and clock report in `build/handoff/` |

@@ -482,7 +482,10 @@ taken through the flow and sign-off again. The lane's core is held at the size
 above (``LANE_CORE_UM``) rather than derived again from a later synthesis,
 so that a changed lane keeps its pins and the top its floorplan. The PLS
 pilot flag and the exact pilot windows of sections 4.5 and 4.6 were such
-a change (lane-r9, 41,011 cells, 53.1% of the core before scan).
+a change (lane-r9, 41,011 cells, 53.1% of the core before scan). The
+inverted storage of the correlator history (section 4.3) and the scan
+followers (section 6) took the lane back under 52% of the same core
+(lane-r10).
 
 
 4 Lane
@@ -581,6 +584,13 @@ The delay line and the history of each probe are clocked through a clock
 gate (``bsd_clk_gate``) each, enabled by the valid bit of the stage that
 feeds them (``sample_valid`` and ``prod_valid``). No other register has an
 enable gate.
+
+Each history entry stores the complement of the entry before it, so the odd
+entries hold inverted products and every tap reads its entry through a fixed
+inversion. The ASAP7 flip-flops have a QN output only, so a history of true
+values needs an inverter between every two entries, which is about 150 um2
+in a lane (lane-r10). The values seen by the taps, and so every output, are
+those of a plain history.
 
 4.4 Peak picker
 ---------------
@@ -935,6 +945,17 @@ pass through the lanes (chains 2k and 2k+1 through lane k), and chains 16 and
 17 hold the top's own flip-flops. Scan ports are declared in the RTL with
 outputs tied low until insertion. Mux sequencers and synchronizer first stages
 stay off the chains.
+
+A flip-flop whose D input is a copy of another chain flip-flop's output, on
+the same clock net, is a follower: it shifts that flip-flop's value at every
+edge in shift as in function, so it is kept as a plain flip-flop and the
+chain runs through its D input. Only the first flip-flop of such a run has a
+scan mux, and each flip-flop passes the chain to one follower at most. The
+correlator histories are the main case (144 of each 145 entries), so the
+chains keep every flip-flop of the design while a lane carries about 3,600
+fewer scan muxes (lane-r10). In capture, a follower takes the value of the
+flip-flop before it, as in function. The chains are stitched by placement,
+with the next hop starting at the last follower of a run.
 
 
 7 Reference model

@@ -4,13 +4,12 @@
 
 # Runs in openroad through the flow's 'run' target of either level, which
 # exports the flow settings, with CHECK_ODB (the placed level) and
-# FLOORPLAN_ODB. The lane's standard cells (taps aside) are held to
-# LANE_UTILIZATION within one point, which covers the rounding of the
-# outline to whole sites and row pairs and the few flops that stay unswapped.
-# The top also needs CHANNEL_LIMIT_UM.
+# FLOORPLAN_ODB. The lane's standard cells (taps aside) fill at most
+# LANE_UTILIZATION of its frozen core at the floorplan, and at most
+# LANE_UTILIZATION_ROOM points less, the room kept in the outline for the
+# next change of the lane's logic. The top also needs CHANNEL_LIMIT_UM.
 
 set failures {}
-set utilization_tolerance 1.0
 set aspect_tolerance      0.05
 
 proc check {condition message} {
@@ -84,8 +83,9 @@ if {$level eq "bsd_lane"} {
   set planned     $::env(LANE_UTILIZATION)
   set utilization [expr {100 * [cell_area $floorplan] / [box_area [$floorplan getCoreArea] $dbu]}]
   set placed      [expr {100 * [cell_area $block] / [box_area $core $dbu]}]
-  check {abs($utilization - $planned) <= $utilization_tolerance} \
-    [format "utilization at the floorplan %.2f%%, target %s%% within %.1f" $utilization $planned $utilization_tolerance]
+  set room        $::env(LANE_UTILIZATION_ROOM)
+  check {$utilization <= $planned && $utilization >= $planned - $room} \
+    [format "utilization at the floorplan %.2f%%, target %s%% at most and %s points of room at most" $utilization $planned $room]
   check {abs($aspect - $::env(LANE_ASPECT)) <= $aspect_tolerance} \
     [format "core aspect %.3f, target %s within %.2f" $aspect $::env(LANE_ASPECT) $aspect_tolerance]
 }
@@ -489,6 +489,7 @@ foreach k [lsort -integer [dict keys $lanes]] {
 }
 
 set on_chain [dict create]
+set followers 0
 set chain_lengths {}
 foreach chain $own_chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
@@ -507,13 +508,24 @@ foreach chain $own_chains {
       set ended 1
       break
     }
+    # A scan input takes the chain on. Where none is reached, the chain
+    # runs through the D pin of a plain flop that follows this one in a
+    # shift register.
     set next {}
+    set plain {}
     foreach reached_net [dict keys $reached] {
       foreach iterm [$reached_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
           lappend next [$iterm getInst]
+        } elseif {$pin eq "D" && [string match DFFHQN* [[[$iterm getInst] getMaster] getName]]
+                  && ![regexp {sync[^/]*/stage1} [[$iterm getInst] getName]]} {
+          lappend plain [$iterm getInst]
         }
       }
+    }
+    if {![llength $next]} {
+      set next $plain
     }
     if {[llength $next] != 1} {
       check 0 "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in" : $last}]"
@@ -526,7 +538,11 @@ foreach chain $own_chains {
       break
     }
     dict set on_chain $name $chain
-    check {[dict exists $scan_enable [[$next findITerm SE] getNet]]} "SE of $name is not on scan_en"
+    if {[string match DFFHQN* [[$next getMaster] getName]]} {
+      incr followers
+    } else {
+      check {[dict exists $scan_enable [[$next findITerm SE] getNet]]} "SE of $name is not on scan_en"
+    }
     foreach prefix $mux_prefixes {
       check {![string match $prefix* $name]} "clock-mux sequencer flop $name on chain $chain"
     }
@@ -561,7 +577,7 @@ if {$level eq "bsd_top" && [info exists placed]} {
   puts [format "Placed cells over the core outside macros %.2f%%" $placed]
 }
 puts "Pins $pin_count, supply shapes $shapes, routing limit $top_layer, supply limit $supply_layer, macros [llength $macros]"
-puts "Scan flops [llength $scan_flops], on chains [dict size $on_chain], chains through lanes $lane_chains"
+puts "Scan flops [llength $scan_flops], flops on chains [dict size $on_chain] ($followers shift-register followers), chains through lanes $lane_chains"
 # A miss that is listed in signoff/pending (a row keyed
 # check-floorplan:LEVEL:ITEM, where the failure's text begins with ITEM) is
 # printed as listed and does not fail the run. A row under which nothing

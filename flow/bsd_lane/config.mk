@@ -67,6 +67,10 @@ export LANE_ASPECT      = 0.7
 export LANE_MARGIN      = 1.08
 export LANE_CORE_UM     = 87.21 124.74
 
+# Room below the utilization that the floorplan check allows, kept in the
+# frozen outline for the lane's next change of logic
+export LANE_UTILIZATION_ROOM = 3
+
 export PRE_FLOORPLAN_TCL  = $(LANE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(LANE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/post_floorplan.tcl

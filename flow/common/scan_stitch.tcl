@@ -2,13 +2,17 @@
 # scan_stitch.tcl  Two scan chains stitched by placed location
 # ============================================================================
 
-# The scan flops are split at the median x into a west chain (scan_in[0]
-# to scan_out[0]) and an east chain. Each chain runs down the half of its
-# region nearer its pins and back up the other half, row band by row band,
-# so every hop is short and both ends come back to the pin edge. SDFH has
-# QN only, so the chain data inverts at every flop.
+# The scan flops are split at the x that halves the flop count into a west
+# chain (scan_in[0] to scan_out[0]) and an east chain. Each chain runs down
+# the half of its region nearer its pins and back up the other half, row
+# band by row band, so every hop is short and both ends come back to the
+# pin edge. A scan flop that leads a shift register passes the chain on
+# through its followers (scan_followers.tcl), and the next hop starts at
+# the last of them. SDFH has QN only, so the chain data inverts at every
+# flop.
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_followers.tcl]
 set dbu   [$block getDbUnitsPerMicron]
 set band  [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
@@ -48,15 +52,61 @@ proc pin_x {bterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Scan flops split into west and east halves
+# Followers of each chain flop, found as the swap found them
+set ::follower_of [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx[0-9]+_} [[$inst getMaster] getName]] || [on_raw_clock $inst]
+      || [regexp {sync[^/]*/stage1} [$inst getName]]} {
+    continue
+  }
+  lassign [scan_predecessor $inst] previous inversions
+  if {$previous eq "" || [on_raw_clock $previous] || [regexp {sync[^/]*/stage1} [$previous getName]]} {
+    continue
+  }
+  if {[dict exists $::follower_of [$previous getName]]} {
+    error "[$previous getName] has two followers"
+  }
+  dict set ::follower_of [$previous getName] [list $inst $inversions]
+}
+
+# A scan flop and the followers behind it, with the inversions that the
+# run adds to the chain
+proc run_of {head} {
+  set run [list $head]
+  set inversions 1
+  set current $head
+  while {[dict exists $::follower_of [$current getName]]} {
+    lassign [dict get $::follower_of [$current getName]] current extra
+    lappend run $current
+    incr inversions [expr {1 + $extra}]
+  }
+  return [list $run $inversions]
+}
+
+# Scan flops split into west and east halves of equal flop count
 set flops [lmap inst [$block getInsts] {
   expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
-set by_x  [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre_of $inst] 0] $inst}]]
-set half  [expr {[llength $by_x] / 2}]
-set halves [list \
-  [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 1}] \
-  [lmap item [lrange $by_x $half end] {lindex $item 1}]]
+set runs [dict create]
+set total 0
+foreach inst $flops {
+  dict set runs [$inst getName] [run_of $inst]
+  incr total [llength [lindex [dict get $runs [$inst getName]] 0]]
+}
+set by_x [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre_of $inst] 0] $inst}]]
+set west {}
+set east {}
+set counted 0
+foreach item $by_x {
+  set inst [lindex $item 1]
+  if {$counted < $total / 2} {
+    lappend west $inst
+  } else {
+    lappend east $inst
+  }
+  incr counted [llength [lindex [dict get $runs [$inst getName]] 0]]
+}
+set halves [list $west $east]
 
 # Stitch
 # SCAN_CHAINS names the two port indices, 0 and 1 in a lane; the top's own
@@ -77,13 +127,19 @@ foreach chain $chain_ports half $halves {
     $scan_in connect $previous
   }
   set length 0
+  set flop_count 0
+  set inversions 0
   set last_centre [list [pin_x $scan_in] [[$scan_in getBBox] yMin]]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
+    lassign [dict get $runs [$inst getName]] run run_inversions
+    set tail [lindex $run end]
+    set previous [[$tail findITerm QN] getNet]
     set centre [centre_of $inst]
     set length [expr {$length + abs([lindex $centre 0] - [lindex $last_centre 0]) + abs([lindex $centre 1] - [lindex $last_centre 1])}]
-    set last_centre $centre
+    set last_centre [centre_of $tail]
+    incr flop_count [llength $run]
+    incr inversions $run_inversions
   }
 
   # Last QN to the output port's driver; the port's tie cell from the RTL goes away
@@ -100,8 +156,8 @@ foreach chain $chain_ports half $halves {
   }
 
   # Port driver beside the port: a buffer, or an inverter where the chain
-  # has an odd number of flops, so that scan_out repeats scan_in
-  set inverting [expr {[llength $order] % 2}]
+  # inverts an odd number of times, so that scan_out repeats scan_in
+  set inverting [expr {$inversions % 2}]
   set master [[ord::get_db] findMaster [expr {$inverting ? "INVx3_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
   set driver [odb::dbInst_create $block $master "scan_out_driver_$chain"]
   [$driver findITerm A] connect $previous
@@ -115,7 +171,7 @@ foreach chain $chain_ports half $halves {
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
 
-  puts [format "Scan chain %d: %d flops, %.0f um of hops, scan_out through %s" $chain [llength $order] \
+  puts [format "Scan chain %d: %d flops, %d of them scan flops, %.0f um of hops, scan_out through %s" $chain $flop_count [llength $order] \
     [expr {double($length) / $dbu}] [expr {$inverting ? "an inverter" : "a buffer"}]]
 }
 

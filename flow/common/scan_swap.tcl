@@ -3,55 +3,18 @@
 # ============================================================================
 
 # Every DFFHQN becomes the SDFH of the same drive and Vt, with SE on
-# scan_en and SI left for the stitch after placement. Flops stay off the
-# chains when their clock comes straight from a clock port (the mux
-# sequencers), or when they are the first register after an asynchronous
-# port or after such a raw-clock flop (synchronizer first stages, clk_ack).
-# Flops with an asynchronous pin have no DFFHQN master, so they stay too.
+# scan_en and SI left for the stitch after placement, unless it follows
+# another chain flop in a shift register (scan_followers.tcl). Flops stay
+# off the chains when their clock comes straight from a clock port (the
+# mux sequencers), or when they are the first register after an
+# asynchronous port or after such a raw-clock flop (synchronizer first
+# stages, clk_ack). Flops with an asynchronous pin have no DFFHQN master,
+# so they stay too.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Pin of a given name on an instance
-proc pin_of {inst name} {
-  return [$inst findITerm $name]
-}
-
-# What drives a net through buffers and inverters: {port NAME}, {pin ITERM}
-# or nothing
-proc source_of {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return [list pin $driver]
-    }
-    set net [[pin_of $inst A] getNet]
-  }
-  return {}
-}
-
-# A register clocked straight from a clock port
-proc on_raw_clock {inst} {
-  set clock_pin [pin_of $inst CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    return 0
-  }
-  return [expr {[llength [[$clock_pin getNet] getBTerms]] > 0}]
-}
+source [file join [file dirname [info script]] scan_followers.tcl]
 
 # Chain membership
 set async_ports $::env(SCAN_ASYNC_PORTS)
@@ -72,7 +35,7 @@ foreach inst [$block getInsts] {
     incr first_stages
     continue
   }
-  lassign [source_of [[pin_of $inst D] getNet]] kind source
+  lassign [source_of [[pin_of $inst D] getNet]] kind source inversions
   if {($kind eq "port" && $source in $async_ports)
       || ($kind eq "pin" && [on_raw_clock [$source getInst]])} {
     incr first_stages
@@ -81,9 +44,42 @@ foreach inst [$block getInsts] {
   lappend chained $inst
 }
 
+# Followers of shift registers. Each chain flop passes the chain to one
+# follower at most, and a ring of followers has no first flop, so one of
+# its members keeps a scan mux.
+set members [dict create]
+foreach inst $chained {
+  dict set members [$inst getName] 1
+}
+set followers [dict create]
+set leading [dict create]
+foreach inst $chained {
+  lassign [scan_predecessor $inst] previous
+  if {$previous eq "" || ![dict exists $members [$previous getName]]
+      || [dict exists $leading [$previous getName]]} {
+    continue
+  }
+  dict set leading [$previous getName] 1
+  dict set followers [$inst getName] [$previous getName]
+}
+foreach name [lsort [dict keys $followers]] {
+  set current $name
+  while {[dict exists $followers $current]} {
+    set current [dict get $followers $current]
+    if {$current eq $name} {
+      dict unset followers $name
+      break
+    }
+  }
+}
+
 # Swap
 set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
 foreach inst $chained {
+  if {[dict exists $followers [$inst getName]]} {
+    continue
+  }
   regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavor
   set master [$db findMaster SDFH$drive$flavor]
 
@@ -101,6 +97,7 @@ foreach inst $chained {
     }
   }
   [pin_of $scan_inst SE] connect $scan_enable
+  incr swapped
 }
 
-puts "Scan swap: [llength $chained] flops to SDFH, $sequencer sequencer flops and $first_stages first stages kept"
+puts "Scan swap: $swapped flops to SDFH, [dict size $followers] shift-register followers, $sequencer sequencer flops and $first_stages first stages kept"

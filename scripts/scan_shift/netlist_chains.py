@@ -28,6 +28,12 @@ SCAN_OUT = re.compile(r"^scan_out(\[\d+\])?$")
 PASS_CELL = re.compile(r"^(BUF|HB|INV)")
 INVERTING = re.compile(r"^INV")
 
+# A plain flop takes the chain at its D pin where it follows a chain flop in
+# a shift register and no scan input is reached. Synchronizer first stages
+# never do.
+PLAIN_FLOP = re.compile(r"^DFFHQN")
+FIRST_STAGE = re.compile(r"sync[^/]*/stage1")
+
 
 class NetlistError(Exception):
     pass
@@ -341,6 +347,8 @@ class Tracer:
                         found.append(("block", (name, pin, inside), inversions))
                 elif pin == "SI":
                     found.append(("flop", name, inversions))
+                elif pin == "D" and PLAIN_FLOP.match(cell) and not FIRST_STAGE.search(name):
+                    found.append(("follower", name, inversions))
                 elif pin == "A" and PASS_CELL.match(cell) and connected.get("Y") is not None:
                     step = 1 if INVERTING.match(cell) else 0
                     pending.append((graph.net(connected["Y"]), inversions + step))
@@ -367,42 +375,47 @@ class Tracer:
         the error that stopped it."""
         graph = self.graph(module_name)
         flops = []
+        followers = 0
         inversions = 0
         seen = set()
         bit = start
         while True:
             found = self.endpoints(graph, bit)
+            if any(item[0] != "follower" for item in found):
+                found = [item for item in found if item[0] != "follower"]
             if not found:
                 where = flops[-1] if flops else start
-                return {"flops": flops, "inversions": inversions, "exit": None,
+                return {"flops": flops, "followers": followers, "inversions": inversions, "exit": None,
                         "error": f"chain stops after {len(flops)} flops: {where} reaches no scan input or output port"}
             if len(found) > 1:
                 names = ", ".join(str(item[1] if item[0] != "block" else f"{item[1][0]}/{item[1][1]}") for item in found[:4])
-                return {"flops": flops, "inversions": inversions, "exit": None,
+                return {"flops": flops, "followers": followers, "inversions": inversions, "exit": None,
                         "error": f"chain forks after {len(flops)} flops into {names}"}
             kind, target, step = found[0]
             inversions += step
             if kind == "port":
-                return {"flops": flops, "inversions": inversions, "exit": target, "error": None}
+                return {"flops": flops, "followers": followers, "inversions": inversions, "exit": target, "error": None}
             if kind == "block":
                 name, pin, inside = target
-                if inside["error"]:
-                    flops.extend(f"{name}/{flop}" for flop in inside["flops"])
-                    return {"flops": flops, "inversions": inversions, "exit": None,
-                            "error": f"in {name}: {inside['error']}"}
                 flops.extend(f"{name}/{flop}" for flop in inside["flops"])
+                followers += inside["followers"]
+                if inside["error"]:
+                    return {"flops": flops, "followers": followers, "inversions": inversions, "exit": None,
+                            "error": f"in {name}: {inside['error']}"}
                 inversions += inside["inversions"]
                 cell, connected = graph.instances[name]
                 bit = connected.get(inside["exit"])
                 if bit is None:
-                    return {"flops": flops, "inversions": inversions, "exit": None,
+                    return {"flops": flops, "followers": followers, "inversions": inversions, "exit": None,
                             "error": f"{name}/{inside['exit']} is not connected"}
                 continue
             if target in seen:
-                return {"flops": flops, "inversions": inversions, "exit": None,
+                return {"flops": flops, "followers": followers, "inversions": inversions, "exit": None,
                         "error": f"chain loops at {target}"}
             seen.add(target)
             flops.append(target)
+            if kind == "follower":
+                followers += 1
             cell, connected = graph.instances[target]
             if connected.get("QN") is not None:
                 inversions += 1
@@ -410,7 +423,7 @@ class Tracer:
             elif connected.get("Q") is not None:
                 bit = connected["Q"]
             else:
-                return {"flops": flops, "inversions": inversions, "exit": None,
+                return {"flops": flops, "followers": followers, "inversions": inversions, "exit": None,
                         "error": f"scan flop {target} has no connected output"}
 
 
@@ -436,15 +449,15 @@ def chains_of(paths, top, count):
     for index in range(count):
         start = f"scan_in[{index}]"
         if start not in modules[top].bits("scan_in"):
-            result = {"flops": [], "inversions": 0, "exit": None, "error": f"{start} is not a port of {top}"}
+            result = {"flops": [], "followers": 0, "inversions": 0, "exit": None, "error": f"{start} is not a port of {top}"}
         elif not tracer.endpoints(tracer.graph(top), start):
-            result = {"flops": [], "inversions": 0, "exit": None, "error": f"{start} reaches no scan flop"}
+            result = {"flops": [], "followers": 0, "inversions": 0, "exit": None, "error": f"{start} reaches no scan flop"}
         else:
             result = tracer.trace(top, start)
         if result["error"] is None and result["exit"] != f"scan_out[{index}]":
             result["error"] = f"chain from {start} ends at {result['exit']}"
-        chains.append({"index": index, "length": len(result["flops"]), "inversions": result["inversions"],
-                       "error": result["error"], "flops": result["flops"]})
+        chains.append({"index": index, "length": len(result["flops"]), "followers": result["followers"],
+                       "inversions": result["inversions"], "error": result["error"], "flops": result["flops"]})
 
     def scan_cells(name):
         return sum(scan_cells(cell) if cell in modules else int(bool(re.match(r"^SDF", cell)))
@@ -471,8 +484,9 @@ def main():
         sys.exit(f"FAIL: {error}")
     for chain in chains:
         status = chain["error"] or "ok"
-        print(f"chain {chain['index']:2d}: {chain['length']:5d} flops, {chain['inversions']:5d} inversions, {status}")
-    print(f"{sum(chain['length'] for chain in chains)} of {scan_cells} scan flops on chains")
+        print(f"chain {chain['index']:2d}: {chain['length']:5d} flops ({chain['followers']} followers), "
+              f"{chain['inversions']:5d} inversions, {status}")
+    print(f"{sum(chain['length'] - chain['followers'] for chain in chains)} of {scan_cells} scan flops on chains")
     with open(args.out, "w") as handle:
         json.dump({"top": args.top, "scan_cells": scan_cells, "chains": chains}, handle, indent=1)
     if any(chain["error"] for chain in chains):

@@ -170,7 +170,7 @@ def main():
         print(f"FAIL: netlist: {error}")
         print("SCAN SHIFT FAIL")
         return 1
-    on_chains = sum(chain["length"] for chain in counted)
+    on_chains = sum(chain["length"] - chain["followers"] for chain in counted)
     if on_chains != scan_cells:
         failures.append(f"{scan_cells - on_chains} of {scan_cells} scan flops are on no chain")
     longest = max([chain["length"] for chain in counted] + [scan_cells // level["chains"]])

@@ -482,9 +482,8 @@ taken through the flow and sign-off again. The lane's core is held at the size
 above (``LANE_CORE_UM``) rather than derived again from a later synthesis,
 so that a changed lane keeps its pins and the top its floorplan. The PLS
 pilot flag and the exact pilot windows of sections 4.5 and 4.6 were such
-a change (lane-r9, 41,011 cells, 53.1% of the core before scan). The
-inverted storage of the correlator history (section 4.3) and the scan
-followers (section 6) took the lane back under 52% of the same core
+a change (lane-r9, 41,011 cells, 53.1% of the core before scan). The scan
+followers of section 6 took the lane back under 52% of the same core
 (lane-r10).
 
 
@@ -584,13 +583,6 @@ The delay line and the history of each probe are clocked through a clock
 gate (``bsd_clk_gate``) each, enabled by the valid bit of the stage that
 feeds them (``sample_valid`` and ``prod_valid``). No other register has an
 enable gate.
-
-Each history entry stores the complement of the entry before it, so the odd
-entries hold inverted products and every tap reads its entry through a fixed
-inversion. The ASAP7 flip-flops have a QN output only, so a history of true
-values needs an inverter between every two entries, which is about 150 um2
-in a lane (lane-r10). The values seen by the taps, and so every output, are
-those of a plain history.
 
 4.4 Peak picker
 ---------------

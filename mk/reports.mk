@@ -109,3 +109,50 @@ channels:
 	@CHANNEL_ODB=$(CHANNEL_ODB) CHANNEL_LIMIT_UM=$(CHANNEL_LIMIT_UM) \
 	  $(REPORT_OPENROAD) scripts/channels.tcl > $(REPORT_BUILD)/channels.log 2>&1; \
 	  status=$$?; cat $(REPORT_BUILD)/channels.log; exit $$status
+
+# ============================================================================
+# Area by unit and buffers by cause
+# ============================================================================
+
+AREA_STAT ?= build/bsd_lane/reports/synth_stat.txt
+AREA_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef)
+AREA_CORE_UM2 ?= 10878.6
+
+.PHONY: area-table buffer-causes
+
+area-table:
+	@python3 scripts/area_table.py $(AREA_STAT) --lef $(AREA_LEFS) --core-um2 $(AREA_CORE_UM2)
+
+# Repair and hold buffers of a database after the tree, traced to the nets
+# that they serve, then the hold slack at their sinks at the slow and fast
+# corners, one session a mode and corner, side by side. The shift mode's
+# constraints hold test_mode at 1 on the tclk gates' enable, through which
+# OpenSTA then passes no edge, so shift paths are read in the flow's own
+# constraints, which time tclk at every register.
+CAUSE_LEVEL ?= bsd_top
+CAUSE_ODB   ?= build/$(CAUSE_LEVEL)/results/4_1_cts.odb
+CAUSE_OUT   ?= $(REPORT_BUILD)/buffer_causes/$(CAUSE_LEVEL)
+CAUSE_MODES ?= flow wide narrow
+CAUSE_VIEWS ?= build/bsd_lane_views
+CAUSE_EXTRA_slow = $(if $(filter bsd_top,$(CAUSE_LEVEL)),$(CAUSE_VIEWS)/bsd_lane_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib)
+CAUSE_EXTRA_fast = $(if $(filter bsd_top,$(CAUSE_LEVEL)),$(CAUSE_VIEWS)/bsd_lane_fast.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib)
+
+buffer-causes:
+	@mkdir -p $(CAUSE_OUT)
+	CAUSE_ODB=$(CAUSE_ODB) CAUSE_OUT=$(CAUSE_OUT) $(REPORT_OPENROAD) scripts/buffer_causes.tcl \
+	  > $(CAUSE_OUT)/structure.log 2>&1 || { tail -5 $(CAUSE_OUT)/structure.log; exit 1; }
+	@pids=""; \
+	for mode in $(CAUSE_MODES); do \
+	  for corner in slow fast; do \
+	    case $$corner in slow) libs="$(call REPORT_LIBS,WC) $(CAUSE_EXTRA_slow)" ;; fast) libs="$(call REPORT_LIBS,BC) $(CAUSE_EXTRA_fast)" ;; esac; \
+	    CAUSE_ODB=$(CAUSE_ODB) CAUSE_OUT=$(CAUSE_OUT) CAUSE_MODE=$$mode CAUSE_CORNER=$$corner \
+	      CAUSE_SDC=$(CURDIR)/flow/$(CAUSE_LEVEL)/$$mode.sdc CAUSE_LIBS="$$libs" \
+	      PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	      timeout $(REPORT_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/buffer_causes.tcl \
+	      > $(CAUSE_OUT)/hold_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(CAUSE_OUT)/hold_*.log; exit 1; fi
+	python3 scripts/buffer_table.py $(CAUSE_OUT)

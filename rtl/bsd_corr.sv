@@ -37,8 +37,6 @@ module bsd_corr
   logic                         sum_valid;
   logic                         mag_valid;
 
-  logic [2:0]                   stored_i  [HIST_DEPTH];
-  logic [2:0]                   stored_q  [HIST_DEPTH];
   logic [2:0]                   history_i [HIST_DEPTH];
   logic [2:0]                   history_q [HIST_DEPTH];
   logic signed [2:0]            tap_i [NUM_TAPS];
@@ -91,22 +89,12 @@ module bsd_corr
   // hist_clk pulses only for a valid product, so the history has no load
   // enable. It is never reset, because the fill count keeps its contents
   // out of use.
-  // Each entry stores the complement of the entry before it, so the odd
-  // entries hold inverted values. The kit's flops have a QN output only, and
-  // a shift of true values would need an inverter between every two entries.
   always_ff @(posedge hist_clk) begin
-    stored_i[0] <= in_i;
-    stored_q[0] <= in_q;
+    history_i[0] <= in_i;
+    history_q[0] <= in_q;
     for (int k = 1; k < HIST_DEPTH; k++) begin
-      stored_i[k] <= ~stored_i[k-1];
-      stored_q[k] <= ~stored_q[k-1];
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < HIST_DEPTH; k++) begin
-      history_i[k] = stored_i[k] ^ {3{k[0]}};
-      history_q[k] = stored_q[k] ^ {3{k[0]}};
+      history_i[k] <= history_i[k-1];
+      history_q[k] <= history_q[k-1];
     end
   end
 

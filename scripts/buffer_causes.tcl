@@ -6,9 +6,10 @@
 # CAUSE_OUT (a folder). Every buffer that the flow's repair added is traced
 # up to the driver of the net it serves and down to that net's sinks. The
 # groups are written to CAUSE_OUT/groups.tsv, one row per driver class,
-# sink class and buffer kind. With CAUSE_SDC, CAUSE_CORNER and CAUSE_LIBS,
-# the hold slack and the clocks of the worst path at every grouped sink are
-# written to CAUSE_OUT/hold_MODE_CORNER.tsv as well, one session a corner.
+# sink class and buffer kind. With CAUSE_SDC, CAUSE_MODE, CAUSE_CORNER and
+# CAUSE_LIBS, the worst hold path into every sink of a hold buffer, for each
+# capture clock, is written to CAUSE_OUT/hold_MODE_CORNER.tsv as well, one
+# session a mode and corner.
 
 set block [ord::get_db_block]
 if {[info exists ::env(CAUSE_ODB)]} {
@@ -219,6 +220,7 @@ if {![info exists ::env(CAUSE_SDC)]} {
 foreach lib $::env(CAUSE_LIBS) {
   read_liberty $lib
 }
+set ::clock_tree_built 1
 read_sdc $::env(CAUSE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -228,8 +230,11 @@ if {[info exists ::env(CAUSE_SPEF)] && [file exists $::env(CAUSE_SPEF)]} {
   estimate_parasitics -placement
 }
 
+# The worst hold path into each sink for every capture clock. The flow's own
+# constraints time every clock at every register, the scan inputs too, so
+# they show which clock a repair served.
 set handle [open $out/hold_$::env(CAUSE_MODE)_$::env(CAUSE_CORNER).tsv w]
-puts $handle "sink\tslack\tfrom_clock\tto_clock\tstartpoint"
+puts $handle "sink\tto_clock\tslack\tfrom_clock\tstartpoint"
 dict for {sink key} $hold_sinks {
   set pins [get_pins -quiet $sink]
   if {![llength $pins]} {
@@ -238,17 +243,24 @@ dict for {sink key} $hold_sinks {
   if {![llength $pins]} {
     error "sink $sink not found in the timing graph"
   }
-  set paths [find_timing_paths -to $pins -path_delay min -group_path_count 1]
-  if {![llength $paths]} {
-    puts $handle "$sink\tunconstrained\t-\t-\t-"
-    continue
+  set worst [dict create]
+  foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 20 -endpoint_path_count 20] {
+    set to [get_property $path endpoint_clock]
+    set to [expr {$to eq "" ? "-" : [get_name $to]}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $to] || $slack < [lindex [dict get $worst $to] 0]} {
+      set from [get_property $path startpoint_clock]
+      dict set worst $to [list $slack [expr {$from eq "" ? "-" : [get_name $from]}] \
+        [get_full_name [get_property $path startpoint]]]
+    }
   }
-  set path [lindex $paths 0]
-  set from [get_property $path startpoint_clock]
-  set to   [get_property $path endpoint_clock]
-  puts $handle [format "%s\t%.1f\t%s\t%s\t%s" $sink [get_property $path slack] \
-    [expr {$from eq "" ? "-" : [get_name $from]}] [expr {$to eq "" ? "-" : [get_name $to]}] \
-    [get_full_name [get_property $path startpoint]]]
+  if {![dict size $worst]} {
+    puts $handle "$sink\t-\tunconstrained\t-\t-"
+  }
+  dict for {to entry} $worst {
+    lassign $entry slack from startpoint
+    puts $handle [format "%s\t%s\t%.1f\t%s\t%s" $sink $to $slack $from $startpoint]
+  }
 }
 close $handle
 puts "Hold written for [dict size $hold_sinks] sinks in $::env(CAUSE_MODE) at $::env(CAUSE_CORNER)"

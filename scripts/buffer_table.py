@@ -47,11 +47,21 @@ def main():
 
     groups = read_tsv(os.path.join(args.folder, "groups.tsv"))
     sinks = read_tsv(os.path.join(args.folder, "hold_sinks.tsv"))
+    # worst hold slack into each sink, by session and capture clock
     sessions = {}
+    columns = set()
     for path in sorted(glob.glob(os.path.join(args.folder, "hold_*_*.tsv"))):
         match = HOLD_FILE.match(os.path.basename(path))
-        if match and os.path.basename(path) != "hold_sinks.tsv":
-            sessions[(match.group(1), match.group(2))] = {row["sink"]: row for row in read_tsv(path)}
+        if not match or os.path.basename(path) == "hold_sinks.tsv":
+            continue
+        session = (match.group(1), match.group(2))
+        slacks = defaultdict(dict)
+        for row in read_tsv(path):
+            slacks[row["sink"]][row["to_clock"]] = row
+            if row["slack"] != "unconstrained":
+                columns.add(session + (row["to_clock"],))
+        sessions[session] = slacks
+    columns = sorted(columns)
 
     # ---- totals by kind ---------------------------------------------------
     totals = defaultdict(int)
@@ -69,24 +79,24 @@ def main():
         members = by_group.get((row["driver"], row["sinks"]), [])
         cells = [row["buffers"], str(len(members)), shorten(row["driver"], 40), shorten(row["sinks"], 48)]
         worst = None
-        for (mode, corner), slacks in sorted(sessions.items()):
+        for mode, corner, clock in columns:
             values = []
             for sink in members:
-                entry = slacks.get(sink)
-                if entry is None:
+                if sink not in sessions[(mode, corner)]:
                     raise TableError(f"sink {sink} missing from the {mode} {corner} session")
-                if entry["slack"] != "unconstrained":
+                entry = sessions[(mode, corner)][sink].get(clock)
+                if entry is not None:
                     values.append((float(entry["slack"]), entry))
             if values:
                 slack, entry = min(values, key=lambda item: item[0])
                 cells.append(f"{slack:.1f}")
                 if worst is None or slack < worst[0]:
-                    worst = (slack, f"{mode} {corner}", f"{entry['from_clock']}>{entry['to_clock']}")
+                    worst = (slack, f"{mode} {corner}", f"{entry['from_clock']}>{clock}")
             else:
                 cells.append("-")
         cells += [worst[1], worst[2]] if worst else ["-", "-"]
         hold_rows.append(cells)
-    header = ["buffers", "sinks", "driver", "sink class"] + [f"{mode} {corner}" for mode, corner in sorted(sessions)] + ["binding", "clocks"]
+    header = ["buffers", "sinks", "driver", "sink class"] + [f"{mode} {corner} {clock}" for mode, corner, clock in columns] + ["binding", "clocks"]
     print(table(header, hold_rows[:args.top]))
     if len(hold_rows) > args.top:
         rest = sum(int(row[0]) for row in hold_rows[args.top:])

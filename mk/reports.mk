@@ -156,3 +156,24 @@ buffer-causes:
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(CAUSE_OUT)/hold_*.log; exit 1; fi
 	python3 scripts/buffer_table.py $(CAUSE_OUT)
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# The routed levels with supplies, wires and fill hidden, written to
+# runs/img/LEVEL_placed.png
+PICTURE_WIDTH ?= 360
+PICTURE_DIR   ?= runs/img
+
+.PHONY: pictures
+
+pictures:
+	@mkdir -p $(REPORT_BUILD)
+	@for level in bsd_lane bsd_top; do \
+	  PICTURE_ODB=build/$$level/results/6_final.odb PICTURE_PNG=$(PICTURE_DIR)/$${level}_placed.png \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    timeout 600 openroad -no_init -no_splash -threads 1 -exit scripts/layout_picture.tcl \
+	    > $(REPORT_BUILD)/picture_$$level.log 2>&1 || { tail -3 $(REPORT_BUILD)/picture_$$level.log; exit 1; }; \
+	  tail -1 $(REPORT_BUILD)/picture_$$level.log; \
+	done

@@ -109,8 +109,17 @@ def analyse(output):
     window = "".join(stream[:WINDOW])
     inverted = window.translate(str.maketrans("01", "10"))
     text = "".join(output)
-    found = [(text.find(window), 0), (text.find(inverted), 1)]
-    found = [(lag, parity) for lag, parity in found if lag >= 0]
+
+    # Every place where the window appears, in either polarity. The start
+    # contents can show it too, since a long run of followers shifts out one
+    # value many times, so the chain's length is the first lag from which
+    # the whole rest of the output is the stream.
+    found = []
+    for pattern, parity in ((window, 0), (inverted, 1)):
+        lag = text.find(pattern)
+        while lag >= 0:
+            found.append((lag, parity))
+            lag = text.find(pattern, lag + 1)
     if not found:
         tail = text[-64:]
         unknown = sum(1 for value in text if value not in "01")
@@ -118,12 +127,21 @@ def analyse(output):
         if unknown:
             detail += f", {unknown} unknown bits"
         return {"length": None, "parity": None, "error": f"marker not seen in {cycles} cycles ({detail})"}
-    lag, parity = min(found)
-    for cycle in range(cycles - lag):
-        expected = str(stream_bit(cycle) ^ parity)
-        if output[cycle + lag] != expected:
-            return {"length": lag + 1, "parity": parity,
-                    "error": f"bit {cycle} of the stream came out as {output[cycle + lag]} at cycle {cycle + lag}"}
+
+    def first_fault(lag, parity):
+        for cycle in range(cycles - lag):
+            if output[cycle + lag] != str(stream_bit(cycle) ^ parity):
+                return cycle
+        return None
+
+    found.sort()
+    matches = [(lag, parity) for lag, parity in found if first_fault(lag, parity) is None]
+    if not matches:
+        lag, parity = found[0]
+        cycle = first_fault(lag, parity)
+        return {"length": lag + 1, "parity": parity,
+                "error": f"bit {cycle} of the stream came out as {output[cycle + lag]} at cycle {cycle + lag}"}
+    lag, parity = matches[0]
     if cycles - lag < WINDOW + 16:
         return {"length": lag + 1, "parity": parity, "error": "too few cycles after the chain filled"}
     return {"length": lag + 1, "parity": parity, "error": None}

@@ -223,14 +223,16 @@ foreach lib $::env(CAUSE_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(CAUSE_SDC)
 set_propagated_clock [all_clocks]
+# Clock wires as the flow estimates them from its tree step on
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow common cts_wire.tcl]
 if {[info exists ::env(CAUSE_SPEF)] && [file exists $::env(CAUSE_SPEF)]} {
   read_spef $::env(CAUSE_SPEF)
 } else {
   estimate_parasitics -placement
 }
 
-# The worst hold path into each sink for every capture clock. The flow's own
+# The worst hold path through each sink for every capture clock. The flow's own
 # constraints time every clock at every register, the scan inputs too, so
 # they show which clock a repair served.
 set handle [open $out/hold_$::env(CAUSE_MODE)_$::env(CAUSE_CORNER).tsv w]
@@ -244,7 +246,7 @@ dict for {sink key} $hold_sinks {
     error "sink $sink not found in the timing graph"
   }
   set worst [dict create]
-  foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 20 -endpoint_path_count 20] {
+  foreach path [find_timing_paths -through $pins -path_delay min -group_path_count 20 -endpoint_path_count 20] {
     set to [get_property $path endpoint_clock]
     set to [expr {$to eq "" ? "-" : [get_name $to]}]
     set slack [get_property $path slack]

@@ -263,15 +263,24 @@ foreach side {south north} {
   }
 }
 
-# The top's mux is served like a lane, by a stage of its own at its pins,
-# from the tree node nearest to it among those that drive the columns.
+# The top's mux is served by a stage of its own at its pins, from the
+# nearer of the two row roots. Its own tree behind the mux is about 80 ps
+# longer than a lane's, so fed from a column node, as the lanes are, its
+# registers took their clock that much after the lanes' registers, and the
+# 888 report outputs into the merge took 2,702 hold buffers at the fast
+# corner (top-r9). A root is one stage ahead of the column nodes. The lanes'
+# report valid bits, with 38 ps of setup at the slow corner, bar moving the
+# tap further up.
 set nearest inf
-dict for {node position} $column_parents {
-  lassign $position x y
-  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-  if {$distance < $nearest} {
-    set nearest $distance
-    set mux_parent $node
+foreach side {south north} {
+  foreach stage $stages {
+    lassign $stage name parent x y
+    if {$name ne "root_$side"} continue
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set mux_parent $name
+    }
   }
 }
 set mux_stage mux

@@ -513,3 +513,55 @@ model that the revised text asked for (plan 4.5).
      - none in this release: the rate is stated in plan 4.5
      - the sweep of plan 4.5 (not a committed test)
      - open
+
+10 Changes for area recovery
+============================
+
+Plan section 6 was changed so that a flip-flop that copies another chain
+flip-flop on the same clock net stays a plain flip-flop on the chain
+(a scan follower), and section 3.3 so that the top's mux takes its clocks
+from a row root of the trunk tree. No review by a reviewer with only the
+requirements and the changed plan has been made of these two changes. The
+points below were worked through while the changes were made, and are
+listed with what covers them until such a review is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 18 6
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Handling
+     - Covered by
+     - Status
+   * - RA1
+     - A follower whose clock is gated by an enable that is closed in shift would not shift
+     - high
+     - a follower shares its predecessor's clock net; the history gates take ``scan_en`` as their test enable
+     - scan shift simulation of the lane (both chains, lengths equal to the netlist's)
+     - closed on lane-r10's placed netlist; routed netlist and top not yet run
+   * - RA2
+     - A flip-flop with two plain copies would fork the chain
+     - medium
+     - each flip-flop passes the chain to one follower at most; the other copy keeps its scan mux
+     - floorplan check's chain trace (fails on a fork), scan shift simulation
+     - closed on lane-r10's placed netlist
+   * - RA3
+     - A follower's D input has more hold than a scan flip-flop's, whose D passes the scan mux
+     - medium
+     - the flow repairs it; the correlator histories took about 670 hold buffers on their D paths where 601 had stood on their scan hops
+     - lane-r10's tree step and sign-off (hold)
+     - open until lane-r10's sign-off
+   * - RA4
+     - The top's registers clocked earlier against the lanes' move setup onto the lanes' report valid bits (38 ps at the slow corner in top-r9)
+     - medium
+     - the top's mux moves up one stage only
+     - top-r10's tree step and global route
+     - open
+   * - RA5
+     - The review of these changes by a reviewer with only the requirements and the changed plan
+     - medium
+     - not made in this work
+     - none
+     - open

@@ -391,6 +391,15 @@ south-west corner up the west channel to the strip and then as a balanced tree
 to the nine mux inputs, with the same buffers and layers on both. ``tclk``
 follows the same route without matching.
 
+Each lane takes its clocks from a column node of the tree. The top's mux
+takes them from the nearer row root, one stage ahead, because the top's own
+tree spans the whole strip and is about 80 ps longer than a lane's. Fed
+like a lane, the top's registers took their clock about 80 ps after the
+lanes' registers at the fast corner, and the lanes' report outputs, which
+reach the merge's registers over a few um of wire, took 2,829 hold buffers
+(top-r9, read in run top-r10). The lanes' report valid bits, with 38 ps of
+setup at the slow corner in top-r9, bound how far ahead the top may move.
+
 The insertion budget is set by the retune port. A command must reach
 ``rt_cmd`` within 888.9 - 440 - 25 = 424 ps of the clock edge at the corner
 pins, and clock-to-output and the wire to the south-east corner take about

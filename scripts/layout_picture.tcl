@@ -23,8 +23,6 @@ gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Shape Types/Pins" visible true
-  gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::picture_resolution $::env(PICTURE_PNG)
 } false

@@ -540,7 +540,7 @@ listed with what covers them until such a review is made.
      - high
      - a follower shares its predecessor's clock net; the history gates take ``scan_en`` as their test enable
      - scan shift simulation of the lane (both chains, lengths equal to the netlist's)
-     - closed on lane-r10's placed netlist; routed netlist and top not yet run
+     - closed on lane-r10's routed netlist; the top's not yet run
    * - RA2
      - A flip-flop with two plain copies would fork the chain
      - medium
@@ -552,13 +552,13 @@ listed with what covers them until such a review is made.
      - medium
      - the flow repairs it; the correlator histories took about 670 hold buffers on their D paths where 601 had stood on their scan hops
      - lane-r10's tree step and sign-off (hold)
-     - open until lane-r10's sign-off
+     - closed: lane-r10's sign-off reads +4.8 ps of hold at FF (1,347 hold buffers against lane-r9's 1,359)
    * - RA4
      - The top's registers clocked earlier against the lanes' move setup onto the lanes' report valid bits (38 ps at the slow corner in top-r9)
      - medium
      - the top's mux moves up one stage only
      - top-r10's tree step and global route
-     - open
+     - open: top-r10's global route has no setup miss; its routed timing is not yet read
    * - RA5
      - The review of these changes by a reviewer with only the requirements and the changed plan
      - medium

@@ -150,4 +150,48 @@ less hold than a plain flip-flop's.
 5 Sign-off
 ==========
 
-SIGNOFF_RESULTS
+The full ``signoff run signoff/bsd_lane.toml --record -j 6`` on the routed
+lane ended in SIGNOFF FAIL with 26 checks passed, 7 not applicable and one
+failed, ``rtl``, and wrote the lane's figures to ``runs/signoff.csv``. The
+table compares it with lane-r9's sign-off.
+
+=====================  ==================  ==================
+Figure                 lane-r9             lane-r10
+=====================  ==================  ==================
+Setup WNS (SS)         +9.7 ps             +28.3 ps
+Hold WNS (FF)          +2.6 ps             +4.8 ps
+Cell area              5,893.8 um2         5,601.2 um2
+Placed cells           not recorded        41,393
+Power (workload, TT)   23.25 mW            22.82 mW
+Static drop, VDD       0.61%               0.59%
+Wire length            148,738 um          139,531 um
+Timed endpoints        39,718              27,967
+Bench, coverage        17 of 17, 97.0%     17 of 17, 97.0%
+                       and 94.8%           and 94.8%
+Mutants caught         29 of 30, 18 of 20  29 of 30, 18 of 20
+DRC, LVS               pass                pass
+=====================  ==================  ==================
+
+The cell area fell by 292.6 um2 (5.0%). The timed endpoints fell by
+11,751, three for each follower, whose scan input and scan enable went
+with its scan mux. The three mutant survivors are lane-r9's, on the same
+RTL (``runs/lane-r9.rst``, section 4).
+
+``rtl`` failed with ``376 of 3534 registers' next states differ from the
+RTL`` and ``3074 registers of the RTL have no partner``, starting at the
+correlator histories' entry 1, which are followers. The same check passes
+on the rebuild of lane-r9 (``signoff run --only rtl``), whose final netlist
+differs from lane-r10's in the followers alone: the synthesized netlists
+of the two runs are the same file but for the source paths in its
+comments. ``equiv``, which compares lane-r10's final netlist with that
+synthesized netlist register by register, passes, and the scan shift
+simulation of the routed netlist passes both chains. The failure is listed
+in ``signoff/pending`` as a fault of the check, and the lane is not signed
+off.
+
+6 Not run
+=========
+
+* The four-state reset simulation and the full-netlist rate switch on
+  lane-r10's netlist, and flat timing with a top built against it.
+* ``make signoff`` from a clean checkout.

@@ -119,4 +119,45 @@ slews of 487 ps at the slow corner after routing with less.
   earlier against the lanes'.
 * The scan followers of plan section 6 apply to the top's own flops too.
 
-TOP_RESULTS
+3 Run
+===
+
+top-r10 took the top from synthesis against lane-r10's views at 8 threads,
+with the committed configuration. The tree step's figures are the flow's
+own, on the placement estimate at the slow corner for setup.
+
+====================================  ==============  ==============
+Figure                                top-r9          top-r10
+====================================  ==============  ==============
+Scan flops, followers                 4,763, 0        4,590, 173
+Repair buffers at placement           1,419           1,461
+Hold endpoints before repair          1,731           1,094
+Hold buffers at the tree step         4,205           1,419
+Setup WNS after the tree's repair     -19.3 ps        -12.2 ps
+Setup TNS after the tree's repair     -1,395.8 ps     -271.4 ps
+Hold WNS after the tree's repair      +7.1 ps         +1.6 ps
+Standard cells after the tree         35,592          32,849
+Standard-cell area after the tree     4,700.1 um2     4,488.5 um2
+Global route                          no overflow     no overflow,
+                                                      no setup miss,
+                                                      34 hold buffers
+====================================  ==============  ==============
+
+top-r9's column is the rebuild of commit ``d140127`` made here. The lanes'
+report outputs now take 11 hold buffers, against 2,829. Read again by
+``buffer_causes.tcl`` at the fast corner, the hold buffers left are on
+the scan inputs (922, against 875; the largest groups ``u_retune`` with
+200, ``u_apb`` into ``u_cfg`` with 123 and ``u_merge`` with 114) and on
+the APB registers' and table access paths (391, against 371; ``u_apb``
+with 288 on paths that no wide or narrow path reaches). The hold after the tree's repair is 8.4 ps
+short of the flow's 10 ps margin on the placement estimate.
+
+4 Not yet run
+=============
+
+* Detailed routing was started at the end of this work; the routed
+  timing, the flavour-swap ECO stage, sign-off, flat timing, the clock
+  report (insertion and skew) and power of top-r10 are not on record.
+* The buffers of the scan inputs and of the APB paths, and the repair
+  buffers of the merge and the broadcast nets, are read by cause above
+  and not yet removed.

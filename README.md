@@ -23,6 +23,63 @@ included, gave SIGNOFF PASS at both levels with the same figures, and
 every project report passed on its databases. Flat timing of the two
 levels passes all 66 of its limits on the release databases.
 
+**Work toward version 1.2 (area recovery) is in progress and not
+released.** Its state is given in the section below; the table of targets
+that follows it is that of release 1.1.
+
+## Toward release 1.2: area recovery
+
+The figures below come from runs lane-r10 and top-r10 at commit `ea0c4e8`
+(records `runs/lane-r10.rst` and `runs/top-r10.rst`), against the rebuilds
+of lane-r9 and top-r9 made from commit `d140127`.
+
+| Figure | Release 1.1 | This work | Source |
+|---|---|---|---|
+| Lane utilization at the floorplan | 53.12% | 50.50% (limit 52%) | `make check-floorplan` |
+| Lane utilization placed | 52.07% | 49.38% | `make check-floorplan` |
+| Lane scan flip-flops | 6,555 | 2,638, with 3,917 followers | flow log |
+| Lane cell area | 5,893.8 um2 | 5,601.2 um2 | lane sign-off run |
+| Lane setup / hold, routed | +9.7 ps / +2.6 ps | +28.3 ps / +4.8 ps | lane sign-off run |
+| Lane power (workload, TT) | 23.25 mW | 22.82 mW | lane sign-off run |
+| Lane hold buffers at the tree | 1,359 | 1,347 | flow log |
+| Lane sign-off | SIGNOFF PASS | 26 checks pass, `rtl` fails (a `tool:` row) | lane sign-off run |
+| Top hold buffers at the tree | 4,205 | 1,419 | flow log |
+| Top repair buffers at placement | 1,419 | 1,461 | flow log |
+| Top standard cells and area after the tree | 35,592, 4,700.1 um2 | 32,849, 4,488.5 um2 | tree database |
+| Top routed timing, sign-off, power | release 1.1 table | not yet run | |
+
+Two changes make the difference. A flip-flop that copies another chain
+flip-flop on the same clock net stays a plain flip-flop and carries the
+scan chain on through its D input (plan section 6), which takes the scan
+mux off 144 of each correlator history's 145 entries. The top's mux now
+takes its clocks from a row root of the trunk tree, one stage ahead of the
+lanes (plan section 3.3), because its registers took their clock about
+80 ps after the lanes' registers and the lanes' 888 report outputs took
+2,829 hold buffers into the merge. The lane's RTL is that of release 1.1.
+
+Open for release 1.2:
+
+- top-r10 was being routed when this work stopped: its routed timing, ECO
+  stage, sign-off, flat timing, clock report (insertion and skew), power
+  and the other project reports are not on record.
+- Sign-off's `rtl` check fails on lane-r10: it leaves 3,074 RTL registers
+  without a partner, from the first follower of each correlator history
+  on. It passes on lane-r9 built from the same synthesized netlist, and
+  `equiv` (final netlist against that netlist) passes on lane-r10, which
+  stand in for it. The row `bsd_lane:rtl` in `signoff/pending` lists it
+  as a fault of the check, so the lane is not signed off.
+- The top's remaining hold buffers (922 on scan inputs, 391 on APB and
+  table paths) and its repair buffers (the merge's report words across
+  the strip, the time base and configuration nets to the lanes) are read
+  by cause in `runs/top-r10.rst` and not yet removed.
+- No review by a reviewer with only the requirements and the changed plan
+  has been made of the two changes (design review section 10).
+- `make signoff` from a clean checkout, the release runs, the picture of
+  the routed top with its grid hidden and tag `v1.2` are still to come.
+  The lane's (lane-r10, `make pictures`) is below.
+
+![Placed lane-r10, supplies and wires hidden](runs/img/bsd_lane_placed.png)
+
 ## Targets and results
 
 The table compares the specification's targets with the release runs of
@@ -86,7 +143,10 @@ carries lane-r9 and top-r8, and is superseded by 1.1.
 
 ## What is closed and what is open
 
-Closed at this commit:
+The lists below are those of release 1.1. What the work toward 1.2
+changes is listed in its own section above.
+
+Closed at release 1.1:
 
 - Both levels pass `signoff run --release`: the lane (lane-r9) and the top
   (top-r9 after the ECO stage), `runs/release-1.1.rst`.
@@ -181,6 +241,10 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 | `make flat-sta`, `clock-report`, `vt-share`, `channels` | flat timing, insertion and skew, SLVT share, channel widths |
 | `make rate-switch-gl` | full-netlist rate-switch simulation (Verilator, both levels' netlists) |
 | `make reset-xsim` | four-state reset simulation of both RTLs and both netlists |
+| `make area-table` | synthesized area of the lane by unit and cell class (`AREA_STAT` for another report) |
+| `make buffer-causes` | repair and hold buffers of a tree database traced to the nets they serve, with hold slack by mode and corner (`CAUSE_LEVEL`, `CAUSE_ODB`) |
+| `make pictures` | placement pictures of both routed levels, supplies and wires hidden (`runs/img/*_placed.png`, generated) |
+| `scripts/unit_equiv.sh MODULE REVISION` | proves one RTL unit equal to its file at a git revision (Yosys equivalence by induction) |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 
 The test command is `make ci`. The build folder is `build/`.

@@ -261,6 +261,33 @@ are not applicable before global routing.
      - 0
      - 0
      - die 409.6 x 330.5
+   * - lane-r10 trials
+     - lane-r9's RTL with the ABC area script; with ABC's buffers removed at the floorplan; with the correlator history stored alternately inverted and scan followers
+     - synthesis; placement; tree step
+     - +6.3 (buffers removed, placement)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 5,950 (synthesis, area script); 3,609 hold buffers (inverted history)
+   * - lane-r10
+     - lane-r9's RTL, shift-register followers kept off scan muxes (50.50% at the floorplan)
+     - GDS, full sign-off (FAIL: rtl, listed as a tool row)
+     - +28.3 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 0
+     - 5,601.2 (cells)
+   * - top-r10
+     - top from synthesis against lane-r10's views, the top's mux fed from a row root of the trunk tree, scan followers
+     - global route; detailed route started
+     - -12.2 (tree step, estimate)
+     - -271.4 (tree step)
+     - +1.6 (tree step)
+     - 0
+     - n/a
+     - 4,488.5 (cells after the tree)
 
 2 Records
 =========
@@ -299,6 +326,10 @@ are not applicable before global routing.
 * ``release-1.1.rst``: the first ``make signoff`` from a clean checkout,
   and the release runs of lane-r9 and top-r9 (release 1.1) with the
   project's reports on them.
+* ``lane-r10.rst``: where the lane's area is, the attempts to recover it,
+  and the lane with scan followers.
+* ``top-r10.rst``: the top's buffers by cause in top-r9, and the top with
+  its mux fed ahead of the lanes.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -307,6 +338,5 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r9 and top-r9, written again unchanged by ``make
-signoff``); signoff writes it. The figures of top-r8, released in version
-1.0, are in ``release-r9.rst``.
+``--record`` (lane-r10 and top-r9); signoff writes it. The figures of top-r8,
+released in version 1.0, are in ``release-r9.rst``.

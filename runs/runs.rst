@@ -281,7 +281,7 @@ are not applicable before global routing.
      - 5,601.2 (cells)
    * - top-r10
      - top from synthesis against lane-r10's views, the top's mux fed from a row root of the trunk tree, scan followers
-     - global route; detailed route started
+     - global route; detailed route stopped unfinished (13,572 violations after the first pass)
      - -12.2 (tree step, estimate)
      - -271.4 (tree step)
      - +1.6 (tree step)

@@ -155,9 +155,12 @@ short of the flow's 10 ps margin on the placement estimate.
 4 Not yet run
 =============
 
-* Detailed routing was started at the end of this work; the routed
-  timing, the flavour-swap ECO stage, sign-off, flat timing, the clock
-  report (insertion and skew) and power of top-r10 are not on record.
+* Detailed routing ran for 78 minutes and was stopped unfinished so that
+  the work could land: its first pass ended with 13,572 violations
+  (top-r9: 13,251) and the first repair pass had reached 6,491 at its
+  half. The routed timing, the flavour-swap ECO stage, sign-off, flat
+  timing, the clock report (insertion and skew) and power of top-r10 are
+  not on record.
 * The buffers of the scan inputs and of the APB paths, and the repair
   buffers of the merge and the broadcast nets, are read by cause above
   and not yet removed.

@@ -59,9 +59,11 @@ lanes (plan section 3.3), because its registers took their clock about
 
 Open for release 1.2:
 
-- top-r10 was being routed when this work stopped: its routed timing, ECO
-  stage, sign-off, flat timing, clock report (insertion and skew), power
-  and the other project reports are not on record.
+- top-r10's detailed routing was stopped unfinished after 78 minutes
+  (13,572 violations after the first pass, as top-r9's 13,251), so its
+  routed timing, ECO stage, sign-off, flat timing, clock report
+  (insertion and skew), power and the other project reports are not on
+  record.
 - Sign-off's `rtl` check fails on lane-r10: it leaves 3,074 RTL registers
   without a partner, from the first follower of each correlator history
   on. It passes on lane-r9 built from the same synthesized netlist, and

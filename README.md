@@ -29,9 +29,11 @@ that follows it is that of release 1.1.
 
 ## Toward release 1.2: area recovery
 
-The figures below come from runs lane-r10 and top-r10 at commit `ea0c4e8`
-(records `runs/lane-r10.rst` and `runs/top-r10.rst`), against the rebuilds
-of lane-r9 and top-r9 made from commit `d140127`.
+The figures below come from runs lane-r10 (flow at commit `8dcd897`,
+sign-off at `ea0c4e8`) and top-r10 (flow at `d5edaf6`), whose flow inputs
+are those of this commit (records `runs/lane-r10.rst` and
+`runs/top-r10.rst`), against the rebuilds of lane-r9 and top-r9 made from
+commit `d140127`.
 
 | Figure | Release 1.1 | This work | Source |
 |---|---|---|---|

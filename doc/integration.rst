@@ -516,9 +516,14 @@ commands and ``rate_mode``. The rules that it must keep are listed below.
      - specification, sections 1 and 2.5
    * - Be reset by the same ``rst_n``, because ``rt_valid`` falls as soon as ``rst_n`` is asserted, at any point of the cycle.
      - design review, RV6
+   * - Drive each probe with a symbol magnitude of at least 90 (64 per component at 45 degrees). Below that, the products of some carrier phases round to zero and a SOF can be missed.
+     - specification, section 4.2
+   * - Send the PLFRAME scrambled with the default code (n = 0) of EN 302 307-1, section 5.5.4. The pilot-aided estimate assumes it.
+     - specification, section 4.6
 
-The rate switch ends, and the links reopen, within the times in
-``clk_narrow`` cycles listed below.
+The rate switch ends within the times in ``clk_narrow`` cycles listed
+below, counted from the last edge of ``rate_sel`` to the first edge of the
+top's clock at which the lanes see ``rpt_ready`` high again.
 
 .. list-table::
    :header-rows: 1
@@ -529,11 +534,11 @@ The rate switch ends, and the links reopen, within the times in
      - Limit
      - Source
    * - Single switch, worst case by count
-     - 11.7 to 14.0 from wide, 10.0 to 12.7 from narrow
+     - 12.7 to 15.0 from wide, 10.7 to 13.3 from narrow
      - 16
      - specification, section 2.5
    * - Request overtaken after ``clk_sel`` moved, by count
-     - at most 13.0 from wide, 13.7 from narrow
+     - at most 13.7 from wide, 14.7 from narrow
      - 16
      - specification, section 2.5
    * - RTL bench, worst switch

@@ -123,14 +123,21 @@ Offset   Name              Type  Fields
 0x40+4p  ``PROBE[p]``      RW    [0] enable, [15:8] record, [31:16] center;
                                  p = 0 to 15 (default 0)
 0x80     ``TBL_CTRL``      RW    [7:0] index, [9:8] input, [12] table (0 active,
-                                 1 shadow)
-0x84     ``TBL_WDATA_LO``  RW    bits [31:0] of the record to write
-0x88     ``TBL_WDATA_HI``  RW    bits [63:32] of the record to write
+                                 1 shadow) (default 0)
+0x84     ``TBL_WDATA_LO``  RW    bits [31:0] of the record to write (default 0)
+0x88     ``TBL_WDATA_HI``  RW    bits [63:32] of the record to write (default 0)
 0x8C     ``TBL_CMD``       WO    write: [0] = 0 read, 1 write; the transfer
                                  waits until the access is done
-0x90     ``TBL_RDATA_LO``  RO    bits [31:0] of the last record read
-0x94     ``TBL_RDATA_HI``  RO    bits [63:32] of the last record read
+0x90     ``TBL_RDATA_LO``  RO    bits [31:0] of the last record read (default 0)
+0x94     ``TBL_RDATA_HI``  RO    bits [63:32] of the last record read (default
+                                 0)
 =======  ================  ====  ================================================
+
+Bits not listed read 0 and ignore writes. The staged registers are
+``SPACING``, ``THRESHOLD``, ``RETUNE_LEAD``, ``ROLLOFF`` and ``PROBE[p]``;
+they take effect only through ``CFG_UPDATE``. After ``presetn`` the window
+registers (``TBL_CTRL``, ``TBL_WDATA_LO``, ``TBL_WDATA_HI``) take their
+defaults once the access that they serve has ended.
 
 ``STATUS.ready`` is high when the pclk-domain copy of ``rst_n`` is released and
 table initialization has ended. A write to ``COMMIT``, ``TBL_CMD`` or
@@ -139,7 +146,13 @@ effect. A ``TBL_CMD`` write to the active table completes with PSLVERR and no
 effect, so every change to the plan goes through the shadow table and a commit.
 A write to ``CFG_UPDATE`` while an update is busy completes with PSLVERR. Writes
 to the staged registers while an update is busy complete with PSLVERR and no
-effect, so the data being copied never changes.
+effect, so the data being copied never changes. ``CFG_UPDATE`` reads busy from
+the write until the answer of the sample domain has returned, about five pclk
+cycles while the sample clock runs, and longer while a rate switch stops it. A
+write of 0 to ``COMMIT`` or ``CFG_UPDATE`` requests nothing and completes OKAY,
+unless it is refused as above. A ``TBL_CMD`` or ``COMMIT`` transfer completes
+only on the answer to its own request: after ``presetn`` it first waits until
+an access that ``presetn`` cut has ended.
 
 Further rules of the register interface are listed below.
 
@@ -233,4 +246,6 @@ While ``rst_n`` is asserted, and until table initialization ends, registers of
 the pclk domain are read and written as usual, and every access that needs the
 sample domain (``COMMIT``, ``TBL_CMD``, ``CFG_UPDATE``) completes with
 PSLVERR. An access that waits for the sample domain when ``rst_n`` is asserted
-completes with PSLVERR within four pclk cycles.
+completes with PSLVERR within four pclk cycles. A table read abandoned under
+``rst_n`` leaves ``TBL_RDATA`` unchanged; after ``presetn`` ``TBL_RDATA`` reads
+0 until the next read.

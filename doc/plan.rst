@@ -142,7 +142,7 @@ live. In the top, ``pclk`` passes a test gate (``bsd_test_clk``) that selects
 Time is counted in units of 444.444 ps (tu). The top's 32-bit counter
 ``time_now`` steps by 2 on each ``clk_wide`` cycle and by 3 on each
 ``clk_narrow`` cycle, chosen by the top mux's ``clk_ack``, which shows the
-clock that is running. The first edge after a switch still adds the old step
+clock that is running. ``rst_n`` clears ``time_now``. The first edge after a switch still adds the old step
 for the whole clock stop before it, so ``time_now`` falls 4 to 7 tu behind at
 each switch to ``clk_narrow`` and 1 to 3 tu behind at each switch to
 ``clk_wide``.
@@ -275,13 +275,20 @@ After ``rst_n`` is released, each table controller writes an invalid (all-zero)
 record to all 256 addresses of both its SRAMs (256 cycles). Until that ends,
 the links stay closed, the scheduler issues nothing, and APB table accesses and
 commits complete with PSLVERR. Software must reload the plan after every
-``rst_n``.
+``rst_n``. ``STATUS.ready`` rises within about 260 sample cycles and three
+pclk cycles after ``rst_n`` is released (two synchronizer stages, 256 cycles
+of initialization, the pclk synchronizer), plus a rate switch that the
+release starts. If ``rate_sel`` asks for narrow when ``rst_n`` is released,
+the block leaves reset on ``clk_wide`` and then switches as after an edge of
+``rate_sel``.
 
 ``presetn`` alone returns the APB registers to their defaults. The sample
 domain keeps running with the configuration that it last received. A
 configuration update or table access in progress is completed or abandoned as a
 whole: the request and its data are held until the sample domain answers, and
-only then are they cleared (section 5.6). ``rst_n`` alone leaves the APB
+only then are they cleared (section 5.6). A transfer counts as in progress
+from its setup phase, so one cut by ``presetn`` after that phase may still
+take effect, as a whole. ``rst_n`` alone leaves the APB
 registers as they are. While the sample domain is in reset or initializing,
 every APB access that needs it completes with PSLVERR.
 
@@ -540,7 +547,9 @@ each valid sample. For each hypothesis h with spacing S_h (2 to 6) it forms
 
 where x[n - S_h] = c + jd. Each component is then rounded and saturated to 3
 bits by ``sat3((P + 16) >> 5)``, where ``>>`` is an arithmetic shift and
-``sat3`` clamps to -4 to 3.
+``sat3`` clamps to -4 to 3. Detection needs a symbol magnitude of at least 90
+at the probe (64 per component at 45 degrees); below that, the products of
+some carrier phases round to zero and a SOF can be missed.
 
 4.3 Correlator
 --------------
@@ -761,6 +770,19 @@ symbols apart, which leaves the estimator time to compute each edge in turn.
 A product at stage c+2 belongs to the sample time ``lane time - 2 step``. The
 accumulators are 16-bit signed.
 
+The estimator assumes the PLFRAME scrambling of ETSI EN 302 307-1, section
+5.5.4, with the default code n = 0: every symbol after the PLHEADER, the
+pilots included, is sent times j^R(i), where i counts from 0 at the first
+symbol after the PLHEADER, so symbol m (0 to 35) of pilot block j has
+i = 1476 j + 1440 + m. The product of two pilot samples one symbol apart
+then carries j^(R(i) - R(i-1)). Before it is added, each product is turned
+back by j^-(R(i) - R(i-1)), where i is the symbol of its newer sample:
+the product's time t lies in symbol m of block j when
+``t0 + floor((s_j - 25 + m) I / L_k) <= t`` and m is the largest such
+value, 0 to 35. A product (P_I, P_Q) turned back by one quarter turn is
+(P_Q, -P_I), by two (-P_I, -P_Q) and by three (-P_Q, P_I). Another
+scrambling code is not supported.
+
 On a frame event the estimator sends a refined report (kind 1). Its rate is
 ``(R_prev + R_new + 1) >> 1``, where R_prev is the rate of the previous report
 and R_new is computed from the new interval. Its angle comes from the pilot
@@ -773,7 +795,15 @@ finish, with the fields captured at its peak, so no report is lost at a rate
 switch or a retarget. A probe's tracker and pilot windows return to idle,
 and its flag unit and its correlators restart, when ``cfg_enable``,
 ``cfg_record``, ``cfg_center``, ``cfg_spacing`` or ``cfg_rate_mode`` of that
-probe changes.
+probe changes. The restart also drops a peak that has not yet reached the
+tracker.
+
+The lane registers its ``cfg_*`` pins, and the restart follows one cycle
+after a register has taken a change. The mode, record and center of a report
+are those that the registers held at its peak: they are captured with each
+peak that reaches the tracker, and not with a peak in the cycle of a change
+or of its restart, which the restart drops. A report finished after a
+change therefore carries the values of its peak.
 
 Edges placed from a symbol period truncated to 1/256 tu would fall up to 127
 tu early at the last block of a normal frame, which at S = 2 in wide mode is
@@ -810,7 +840,8 @@ Bits       Field     Meaning
 [10:8]     spacing   S of the locked hypothesis
 [18:11]    angle     center offset, signed, 1/256 turn per S samples
 [34:19]    rate      symbol rate, units of 2.25 GHz / 2^17
-[54:35]    interval  I, tu, measured between the last two peaks
+[54:35]    interval  I, tu, from the tracker's last peak (advanced by E_k
+                     at each miss, section 4.5) to this peak
 [86:55]    time      T_peak, tu
 [94:87]    record    ``cfg_record`` of the probe at the peak
 [110:95]   center    ``cfg_center`` of the probe at the peak
@@ -926,10 +957,18 @@ side copies all staged fields in one cycle and answers. The staged fields and
 the request are held until the answer arrives, also through ``presetn``. If the
 pclk-domain copy of ``rst_n`` shows the sample domain in reset, the request is
 abandoned. Table accesses and commits cross the same way, with the APB
-transfer held by ``pready`` until the answer arrives.
+transfer held by ``pready`` until the answer arrives. An answer, or an
+abandon, completes only the transfer that issued the request: when
+``presetn`` has cut that transfer, the request is still held until the
+sample domain answers, and a later TBL_CMD or COMMIT waits until that access
+has ended and the window has been cleared, and then makes its own. A
+crossing that meets a rate switch waits while the sample clock is stopped
+and then completes as usual.
 
 ``bsd_cfg`` holds the sample-domain copy of the configuration and drives the
-``cfg_*`` ports of the lanes, which are static between updates.
+``cfg_*`` ports of the lanes, which are static between updates except
+``cfg_rate_mode``, which follows ``rate_mode`` one cycle later at every rate
+switch.
 
 5.7 Rate controller
 -------------------

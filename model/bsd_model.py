@@ -71,6 +71,44 @@ def pilot_start(block):
     return 90 + 1440 * (block + 1) + 36 * block
 
 
+# ---- scrambling of the PLFRAME (EN 302 307-1, section 5.5.4, code n = 0)
+SCRAMBLE_LENGTH = 66420
+SCRAMBLE_SHIFT = 131072
+_scramble = []
+
+
+def scramble_phases():
+    """R(i) for i = 0 to 66419, counted from the first symbol after the
+    PLHEADER: each symbol is sent times j^R(i)."""
+    if not _scramble:
+        count = SCRAMBLE_LENGTH + SCRAMBLE_SHIFT
+        x = [0] * (count + 18)
+        y = [0] * (count + 18)
+        x[0] = 1
+        y[:18] = [1] * 18
+        for i in range(count):
+            x[i + 18] = x[i + 7] ^ x[i]
+            y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i]
+        z = np.array(x[:count], dtype=np.int64) ^ np.array(y[:count],
+                                                           dtype=np.int64)
+        _scramble.append(2 * z[SCRAMBLE_SHIFT:] + z[:SCRAMBLE_LENGTH])
+    return _scramble[0]
+
+
+def pilot_index(block):
+    """Scrambling index i of the first symbol of pilot block j."""
+    return pilot_start(block) - 90
+
+
+def turn_back(product_i, product_q, turn):
+    """Products times j^-turn, turn 0 to 3 per element."""
+    turned_i = np.select([turn == 0, turn == 1, turn == 2],
+                         [product_i, product_q, -product_i], -product_q)
+    turned_q = np.select([turn == 0, turn == 1, turn == 2],
+                         [product_q, -product_i, -product_q], product_i)
+    return turned_i, turned_q
+
+
 # ============================================================================
 # Configuration
 # ============================================================================
@@ -187,7 +225,8 @@ def probe_datapath(config, valid, i_data, q_data):
 
 class Peak:
     def __init__(self, sample_cycle, hypothesis, spacing, correlation_i,
-                 correlation_q, time):
+                 correlation_q, time, mode):
+        self.mode = mode
         self.sample_cycle = sample_cycle
         self.hypothesis = hypothesis
         self.spacing = spacing
@@ -222,7 +261,8 @@ def pick_peaks(config, datapath):
         time = config.driven_time(cycle + PEAK_LATENCY)
         peaks.append(Peak(cycle, h, datapath[h]["spacing"],
                           int(datapath[h]["correlation_i"][cycle]),
-                          int(datapath[h]["correlation_q"][cycle]), time))
+                          int(datapath[h]["correlation_q"][cycle]), time,
+                          config.rate_mode))
     return peaks
 
 
@@ -447,6 +487,10 @@ class ProbeChain:
         high = (symbol + 11) * interval // length
         return low, high
 
+    def symbol_boundary(self, block, symbol, interval, length):
+        """Time after t0 at which symbol m of pilot block j begins."""
+        return (pilot_start(block) - 25 + symbol) * interval // length
+
     def pilot_sum(self, window, stop_cycle):
         start_cycle, hypothesis, t0, interval, length, spacing, k = window
         blocks = PILOT_BLOCKS.get(k, 0)
@@ -462,14 +506,27 @@ class ProbeChain:
         times = (self.config.time_start + self.config.step * cycles) & MASK32
         offset = (times - t0) & MASK32
         offset = np.where(offset >= 1 << 31, offset - (1 << 32), offset)
-        inside = np.zeros(len(cycles), dtype=bool)
+        product_i = data["product_i"][first:last]
+        product_q = data["product_q"][first:last]
+        phases = scramble_phases()
+        total_i, total_q, added = 0, 0, 0
         for j in range(blocks):
             low, high = self.pilot_window(j, interval, length, spacing)
-            inside |= (offset >= low) & (offset < high)
-        inside &= valid
-        total_i = int(data["product_i"][first:last][inside].sum())
-        total_q = int(data["product_q"][first:last][inside].sum())
-        return wrap16(total_i), wrap16(total_q), int(inside.sum())
+            inside = (offset >= low) & (offset < high) & valid
+            if not inside.any():
+                continue
+            # symbol of each product's newer sample, 0 to 35
+            bounds = [self.symbol_boundary(j, m, interval, length)
+                      for m in range(1, 36)]
+            symbol = np.searchsorted(bounds, offset[inside], side="right")
+            index = pilot_index(j) + symbol
+            turn = (phases[index] - phases[index - 1]) & 3
+            turned_i, turned_q = turn_back(product_i[inside],
+                                           product_q[inside], turn)
+            total_i += int(turned_i.sum())
+            total_q += int(turned_q.sum())
+            added += int(inside.sum())
+        return wrap16(total_i), wrap16(total_q), added
 
     def estimate(self):
         config = self.config
@@ -490,7 +547,7 @@ class ProbeChain:
             self.window = (cycle, peak.hypothesis, t0, interval, length,
                            peak.spacing, k)
             self.reports.append(Report(
-                self.probe & 1, mode=config.rate_mode, kind=kind, length=k,
+                self.probe & 1, mode=peak.mode, kind=kind, length=k,
                 spacing=peak.spacing, angle=angle, rate=rate,
                 interval=interval, time=peak.time,
                 record=config.record[self.probe],

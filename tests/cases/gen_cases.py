@@ -134,6 +134,11 @@ def frame_symbols(rng, k, modcod=None):
             parts.append(pilot)
     symbols = np.concatenate(parts)
     assert len(symbols) == length
+
+    # every symbol after the PLHEADER, pilots included, times j^R(i) of
+    # scrambling code 0 (EN 302 307-1, section 5.5.4)
+    phases = model.scramble_phases()[:length - HEADER_LENGTH]
+    symbols[HEADER_LENGTH:] = symbols[HEADER_LENGTH:] * 1j ** phases
     return symbols
 
 
@@ -787,6 +792,29 @@ def sof_standard(rng):
     return case
 
 
+def pilot_scrambled(rng):
+    # Noiseless short frames with pilots at zero offset, each symbol held
+    # for S = 2 samples at +-48 per component, spacing 2 on both hypotheses.
+    # Every symbol after the PLHEADER is scrambled, so each pilot product
+    # carries a quarter turn of the scrambling sequence, which the estimator
+    # must take back: every refined angle is 0, as the confirm angle is.
+    config = model.Config(rate_mode=0, spacing=(2, 2), threshold=15,
+                          enable=0x0003, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x02800000)
+    case = Case("pilot_scrambled", config, 52000)
+    add_stream(case, rng, 0,
+               TimedStream(2, 9, 1000, 0.0, hold=True, snr_db=None,
+                           amplitude=68.0),
+               exact=True, clean=True, single_maximum=True)
+    add_stream(case, rng, 1,
+               TimedStream(2, 11, 1700, 0.0, hold=True, snr_db=None,
+                           amplitude=68.0),
+               exact=True, clean=True, single_maximum=True)
+    case.summary = sof_figures
+    return case
+
+
 def sof_figures(case, result):
     lines = []
     for probe in sorted(case.streams):
@@ -1166,7 +1194,7 @@ SHARED_CASES = [sof_basic, mixed_hyp, all_lanes, dr2_burst, noise_only]
 OWN_CASES = [wide_spacing, narrow_spacing, frame_miss, weak_sof,
              narrow_pilots, sof_standard, period_short, period_long,
              normal_pilots, noise_default, locked_miss, pls_missing,
-             flag_lanes]
+             flag_lanes, pilot_scrambled]
 CASES = SHARED_CASES + OWN_CASES
 
 

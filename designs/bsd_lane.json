@@ -41,7 +41,7 @@
       "+test=reset",
       "+test=reset_random +seed=7",
       "+test=shift",
-      "+test=retarget",
+      "+test=restart",
       "+test=normal_pilots"
     ]
   },

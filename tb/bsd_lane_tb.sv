@@ -871,11 +871,16 @@ module bsd_lane_tb;
 
   // Each case restarts both probes with its own spacings, so the second
   // case needs no reset.
+  // sof_standard and pilot_scrambled send noiseless frames at zero offset,
+  // so every angle, the refined ones from the pilots included, is 0. The
+  // frames of pilot_scrambled are scrambled after the PLHEADER as EN 302
+  // 307-1 sends them (section 5.5.4, code 0).
   task automatic test_sof_basic();
     run_case_compared("sof_basic");
     run_case_compared("wide_spacing");
     check_standard = 1'b1;
     run_case_compared("sof_standard");
+    run_case_compared("pilot_scrambled");
     check_standard = 1'b0;
   endtask
 
@@ -928,8 +933,10 @@ module bsd_lane_tb;
     end
   endtask
 
-  // Ready is random, toggling and mostly low around the first reports. The
-  // last four are then held behind a low ready and leave together.
+  // Ready is random, toggling and mostly low around the first reports. Four
+  // reports, the latest four that follow the report before them by three
+  // report budgets or more, are then held behind a low ready and leave
+  // together.
   task automatic test_backpressure();
     int first_hold;
     load_case("all_lanes");
@@ -938,8 +945,12 @@ module bsd_lane_tb;
     for (int k = 0; k < expected_count; k++) begin
       expected_line[k] = time_line(expected[k][86:55]);
     end
+    // the latest four reports whose first comes well after the one before
     first_hold = expected_count - 4;
-    if (first_hold < 1 || expected_line[first_hold] < expected_line[first_hold - 1] + 3 * REPORT_BUDGET) begin
+    while (first_hold >= 1 && expected_line[first_hold] < expected_line[first_hold - 1] + 3 * REPORT_BUDGET) begin
+      first_hold--;
+    end
+    if (first_hold < 1) begin
       fail("the case has no four reports that can be held together");
       return;
     end
@@ -1224,6 +1235,105 @@ module bsd_lane_tb;
     check_all_taken();
   endtask
 
+  // Specification 4.6 and 4.8: a report carries cfg_rate_mode at its peak,
+  // and a restart lets a report whose event the estimator has taken finish
+  // with the fields of its peak. The first report of sof_standard (probe 0,
+  // wide, S = 2) has its peak event at the tracker in the cycle in which the
+  // bench drives the line after its time stamp. After that cycle the lane is
+  // switched to clk_narrow as the top does it: link closed, no samples,
+  // clk_sel after DELAY lane cycles, and cfg_rate_mode one clk_narrow cycle
+  // after clk_ack. DELAY runs over MODE_DELAYS values, each from a fresh
+  // rst_n. The report must then be lost or leave exactly as the case gives
+  // it, with mode 0; at least one delay must keep it.
+  localparam int MODE_DELAYS = 24;
+
+  task automatic test_mode_at_peak();
+    logic [RPT_W-1:0] wanted;
+    int stamp_line;
+    int kept;
+    int lost;
+    int waited;
+    load_case("sof_standard");
+    expect_case_reports();
+    if (case_report_count == 0 || case_rpt[0][0] !== 1'b0 || case_rpt[0][1] !== 1'b0) begin
+      fail("sof_standard does not start with a wide report of probe 0");
+      return;
+    end
+    wanted = case_rpt[0][RPT_W-1:0];
+    time_step = 2;
+    stamp_line = time_line(wanted[86:55]);
+    kept = 0;
+    lost = 0;
+    for (int delay = 0; delay < MODE_DELAYS; delay++) begin
+      // fresh lane on clk_wide
+      feeding = 1'b0;
+      feed_hold = 1'b0;
+      ready_policy = READY_HIGH;
+      link_checks = 1'b0;
+      clk_sel = 1'b0;
+      cfg_rate_mode = 1'b0;
+      assert_reset(RESET_LENGTH);
+      #(30 * NARROW_PERIOD);
+      lane_on_narrow = 1'b0;
+      time_step = 2;
+      wait_cycles(8);
+
+      check_latency = 1'b0;
+      expected_count = 1;
+      expected_next = 0;
+      expected[0] = wanted;
+      expected_skip[0] = 1'b0;
+      taken_count = 0;
+      link_checks = 1'b1;
+      start_case();
+      while (feeding && line_index <= stamp_line + 1) begin
+        wait_cycles(1);
+      end
+
+      // the switch, as the top makes it
+      ready_policy = READY_LOW;
+      feed_hold = 1'b1;
+      wait_cycles(delay);
+      clk_sel = 1'b1;
+      waited = 0;
+      while (clk_ack !== 1'b1 && waited < 2000) begin
+        #(0.1);
+        waited++;
+      end
+      if (clk_ack !== 1'b1) begin
+        fail("clk_ack did not follow clk_sel");
+        return;
+      end
+      lane_on_narrow = 1'b1;
+      wait_cycles(1);
+      cfg_rate_mode = 1'b1;
+      time_step = 3;
+      wait_cycles(2);
+      ready_policy = READY_HIGH;
+      wait_cycles(150);
+      feeding = 1'b0;
+
+      if (taken_count == 0) begin
+        lost++;
+        note($sformatf("clk_sel %0d cycles after the peak event: report lost", delay));
+      end else begin
+        kept++;
+        note($sformatf("clk_sel %0d cycles after the peak event: report kept", delay));
+      end
+    end
+    link_checks = 1'b0;
+    clk_sel = 1'b0;
+    cfg_rate_mode = 1'b0;
+    assert_reset(RESET_LENGTH);
+    #(30 * NARROW_PERIOD);
+    lane_on_narrow = 1'b0;
+    time_step = 2;
+    note($sformatf("%0d switches kept the report, %0d lost it", kept, lost));
+    if (kept == 0) begin
+      fail("no switch delay kept the report, so none tested its mode");
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1265,6 +1375,16 @@ module bsd_lane_tb;
       "reset_random":   test_reset_random();
       "shift":          test_shift();
       "retarget":       test_retarget();
+      "mode_at_peak":   test_mode_at_peak();
+      "pilot_scrambled": begin
+        check_standard = 1'b1;
+        run_case_compared("pilot_scrambled");
+        check_standard = 1'b0;
+      end
+      "restart": begin
+        test_retarget();
+        test_mode_at_peak();
+      end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

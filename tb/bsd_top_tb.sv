@@ -2811,6 +2811,96 @@ module bsd_top_tb;
     note("a shadow write held through presetn behind a copy completed as a whole");
   endtask
 
+  // Specification 2.6 and interface description 4: presetn cuts a TBL_CMD
+  // whose access waits in the sample domain behind a commit that is pending
+  // until a copy ends. A TBL_CMD that starts in the first pclk cycle after
+  // the release must wait until the cut access has ended and the window has
+  // been cleared, and then make its own access: a read loads TBL_RDATA with
+  // record 0 of input 0 in the active table, and a write to the active
+  // table completes with PSLVERR. Trials: cut read then read, cut read then
+  // write, cut shadow write then read.
+  task automatic test_cmd_presetn();
+    logic [63:0] first_record;
+    logic [63:0] cut_record;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit slverr;
+    bit cut_write;
+    bit new_write;
+    int waits;
+
+    test_name = "cmd_presetn";
+    bring_up();
+    first_record = {1'b1, 8'd0, 16'h1111, 16'h0222, 1'b0, 4'd5, 1'b0, 1'b0, 16'h0333};
+    cut_record   = {1'b1, 8'd40, 16'h4444, 16'h0555, 1'b0, 4'd7, 1'b1, 1'b0, 16'h0666};
+    table_store(0, 0, first_record);
+    table_store(0, 40, cut_record);
+    commit(4'b0001);
+    wait_commit_done(4'b0001);
+
+    for (int trial = 0; trial < 3; trial++) begin
+      cut_write = (trial == 2);
+      new_write = (trial == 1);
+
+      // a swap and its copy, then a commit that waits for the copy to end
+      commit(4'b0001);
+      commit(4'b0001);
+      apb_write(REG_TBL_CTRL, table_control(0, 40, cut_write ? SHADOW : ACTIVE));
+      if (cut_write) begin
+        apb_write(REG_TBL_WDATA_LO, cut_record[31:0]);
+        apb_write(REG_TBL_WDATA_HI, cut_record[63:32]);
+      end
+
+      // the TBL_CMD, cut by presetn 20 to 40 ns after its setup phase
+      @(pclk_fall);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = 1'b1;
+      paddr = REG_TBL_CMD;
+      pwdata = {31'd0, cut_write};
+      @(pclk_fall);
+      penable = 1'b1;
+      #($urandom_range(15000, 35000) * 0.001);
+      if (pready === 1'b1) begin
+        fail("the TBL_CMD behind the pending commit did not wait");
+      end
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+
+      // eight pclk cycles, released just after a rising edge
+      repeat (8) @(posedge pclk);
+      #0.2;
+      presetn = 1'b1;
+
+      // the new TBL_CMD in the first cycle after the release
+      apb_cycle(1'b1, REG_TBL_CMD, {31'd0, new_write}, 1'b0, data, slverr, waits);
+      note($sformatf("trial %0d: %s after a cut %s, %0d waits, %s", trial, new_write ? "write" : "read",
+                     cut_write ? "shadow write" : "read", waits, slverr ? "PSLVERR" : "OKAY"));
+      expect_register(REG_TBL_CTRL, 32'h1FFF, 32'd0, "TBL_CTRL after the cut access ended");
+      if (new_write) begin
+        if (!slverr) begin
+          fail("a TBL_CMD write to the active table after presetn completed without PSLVERR");
+        end
+      end else begin
+        if (slverr) begin
+          fail("a TBL_CMD read after presetn got PSLVERR");
+        end
+        apb_read(REG_TBL_RDATA_LO, low);
+        apb_read(REG_TBL_RDATA_HI, high);
+        if ({high, low} !== first_record) begin
+          fail($sformatf("TBL_RDATA after presetn reads %s (0x%016h), not record 0 of input 0 (0x%016h)",
+                         record_text({high, low}), {high, low}, first_record));
+        end
+      end
+      wait_commit_done(4'b0001);
+    end
+    expect_record(0, 40, ACTIVE, cut_record, "record 40 after the trials");
+    expect_record(0, 0, ACTIVE, first_record, "record 0 after the trials");
+  endtask
+
   // Every probe's report arrives near the time at which the entry of its
   // previous report is removed. Probe p is delayed by 18p lines, so the
   // sixteen probes meet the scheduler pointer at sixteen different phases
@@ -2995,7 +3085,11 @@ module bsd_top_tb;
     case (test_name)
       "workload":      test_workload();
       "dr2":           test_dr2();
-      "apb":           test_apb();
+      "apb": begin
+        test_apb();
+        test_cmd_presetn();
+      end
+      "cmd_presetn":   test_cmd_presetn();
       "tables":        test_tables();
       "links":         test_links();
       "rate_switch":   test_rate_switch();

@@ -245,6 +245,8 @@ module bsd_apb
   logic        wait_table_reg;
   logic        wait_table_cmd;
   logic        wait_commit;
+  logic        table_issued;
+  logic        commit_issued;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
@@ -296,15 +298,18 @@ module bsd_apb
   assign table_idle      = wait_table_cmd & ~pready_q & ~table_locked;
   assign table_refuse    = table_idle & (~status_ready | (pwdata[0] & ~tbl_shadow));
   assign table_issue     = table_idle & ~table_refuse;
-  assign table_answer    = wait_table_cmd & ~pready_q & table_request & table_ack_pclk;
-  assign table_abandon   = wait_table_cmd & ~pready_q & table_request & ~sample_rst_n;
+  // An answer or an abandon ends only the transfer that issued the request.
+  // A request that presetn cut from its transfer is still held until the
+  // sample domain answers, and a later transfer must not take that answer.
+  assign table_answer    = wait_table_cmd & ~pready_q & table_issued & table_request & table_ack_pclk;
+  assign table_abandon   = wait_table_cmd & ~pready_q & table_issued & table_request & ~sample_rst_n;
 
   assign commit_idle     = wait_commit & ~pready_q & ~commit_busy_handshake;
   assign commit_refuse   = commit_idle & ~status_ready;
   assign commit_empty    = commit_idle & status_ready & ~|pwdata[NUM_INPUTS-1:0];
   assign commit_issue    = commit_idle & status_ready & |pwdata[NUM_INPUTS-1:0];
-  assign commit_answer   = wait_commit & ~pready_q & commit_request & commit_ack_pclk;
-  assign commit_abandon  = wait_commit & ~pready_q & commit_request & ~sample_rst_n;
+  assign commit_answer   = wait_commit & ~pready_q & commit_issued & commit_request & commit_ack_pclk;
+  assign commit_abandon  = wait_commit & ~pready_q & commit_issued & commit_request & ~sample_rst_n;
 
   // read data
   always_comb begin
@@ -364,6 +369,20 @@ module bsd_apb
     else if (table_refuse || table_abandon || commit_refuse || commit_abandon) begin
       pready_q       <= 1'b1;
       pslverr_q      <= 1'b1;
+    end
+  end
+
+  // The waiting transfer issued the pending request
+  always_ff @(posedge pclk_int) begin
+    if (!preset_sync_n || finish) begin
+      table_issued  <= 1'b0;
+      commit_issued <= 1'b0;
+    end
+    else begin
+      if (table_issue)
+        table_issued <= 1'b1;
+      if (commit_issue)
+        commit_issued <= 1'b1;
     end
   end
 

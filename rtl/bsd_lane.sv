@@ -92,6 +92,7 @@ module bsd_lane #(
 
     logic [24:0]          probe_config;
     logic [24:0]          probe_seen;
+    logic                 change;
     logic                 restart;
 
     logic                 sample_valid;
@@ -115,6 +116,7 @@ module bsd_lane #(
     logic [7:0]           peak_i;
     logic [7:0]           peak_q;
     logic [31:0]          peak_time;
+    logic                 peak_mode;
     logic [7:0]           peak_record;
     logic [15:0]          peak_center;
 
@@ -143,11 +145,13 @@ module bsd_lane #(
       probe_seen <= probe_config;
     end
 
+    assign change = shared_change | (probe_config != probe_seen);
+
     always_ff @(posedge clk) begin
       if (~rst_sync_n) begin
         restart <= 1'b1;
       end else begin
-        restart <= shared_change | (probe_config != probe_seen);
+        restart <= change;
       end
     end
 
@@ -238,10 +242,13 @@ module bsd_lane #(
       .peak_time    (peak_time)
     );
 
-    // A change of record or center restarts the chain, so the values held
-    // at the latest peak are those of every report in flight.
+    // Mode, record and center of each peak travel with its report. A change
+    // of any of them restarts the chain one cycle after the configuration
+    // register has taken it, and the restart drops a peak of that cycle or
+    // of its own, so such a peak keeps the values of the reports in flight.
     always_ff @(posedge clk) begin
-      if (peak_valid) begin
+      if (peak_valid & ~change & ~restart) begin
+        peak_mode   <= config_rate_mode;
         peak_record <= config_record[8*n +: 8];
         peak_center <= config_center[16*n +: 16];
       end
@@ -302,7 +309,7 @@ module bsd_lane #(
       .clk            (clk),
       .rst_sync_n     (rst_sync_n),
       .restart        (restart),
-      .rate_mode      (config_rate_mode),
+      .peak_mode      (peak_mode),
       .lane_time      (lane_time),
       .prod_valid     (prod_valid),
       .prod_i         (prod_i),

@@ -8,7 +8,7 @@ module bsd_pilot_est #(
   input  logic                 clk,
   input  logic                 rst_sync_n,
   input  logic                 restart,
-  input  logic                 rate_mode,
+  input  logic                 peak_mode,
   input  logic [31:0]          lane_time,
   input  logic                 prod_valid,
   input  logic [3*NUM_HYP-1:0] prod_i,
@@ -194,6 +194,28 @@ module bsd_pilot_est #(
   logic signed [15:0] pilot_sum_q;
   logic        pilot_seen;
 
+  // scrambling phase of the pilot symbols
+  logic [17:0] scramble_x;
+  logic [17:0] scramble_y;
+  logic [1:0]  scramble_now;
+  logic [1:0]  scramble_prev;
+  logic [10:0] scramble_skip;
+  logic        scramble_step;
+  logic        symbol_active;
+  logic        symbol_start;
+  logic        symbol_cross;
+  logic [5:0]  symbol_count;
+  logic [19:0] symbol_position;
+  logic [16:0] symbol_fraction;
+  logic [19:0] boundary_base;
+  logic [16:0] fraction_base;
+  logic [16:0] fraction_sum;
+  logic        fraction_carry;
+  logic [1:0]  turn;
+  logic        turned_valid;
+  logic signed [3:0] turned_i;
+  logic signed [3:0] turned_q;
+
   assign accept     = event_valid & (state == IDLE);
   assign use_pilots = event_kind & event_length[0] & pilot_seen;
 
@@ -271,7 +293,7 @@ module bsd_pilot_est #(
   // ---------------------------------------------------------------- captured event
   always_ff @(posedge clk) begin
     if (accept) begin
-      report_mode     <= rate_mode;
+      report_mode     <= peak_mode;
       report_kind     <= event_kind;
       report_length   <= event_length;
       report_spacing  <= event_spacing;
@@ -491,11 +513,110 @@ module bsd_pilot_est #(
       pilot_sum_i <= 16'sd0;
       pilot_sum_q <= 16'sd0;
       pilot_seen  <= 1'b0;
-    end else if (window_valid & pilot_active) begin
-      pilot_sum_i <= pilot_sum_i + 16'(signed'(window_i));
-      pilot_sum_q <= pilot_sum_q + 16'(signed'(window_q));
+    end else if (turned_valid & pilot_active) begin
+      pilot_sum_i <= pilot_sum_i + 16'(turned_i);
+      pilot_sum_q <= pilot_sum_q + 16'(turned_q);
       pilot_seen  <= 1'b1;
     end
+  end
+
+  // ---------------------------------------------------------------- scrambling of the pilots
+  // Every symbol after the PLHEADER is sent times j^R(i), with R of the
+  // scrambling code n = 0 of EN 302 307-1, section 5.5.4, and i counted from
+  // 0 at the first symbol after the PLHEADER. Pilot block j holds symbols
+  // i = 1476 j + 1440 + m, m = 0 to 35. The two m-sequences are kept as
+  // x(i) to x(i+17) and y(i) to y(i+17), bit 0 first, and
+  // x(i + 131072) = x(i+4) + x(i+6) + x(i+15),
+  // y(i + 131072) = y(i+5) + y(i+6) + y(i+8) + ... + y(i+15).
+  assign scramble_now = {^(scramble_x & 18'h08050) ^ ^(scramble_y & 18'h0FF60),
+                         scramble_x[0] ^ scramble_y[0]};
+
+  // The sequences start at i = 0 with each frame's windows, take 1440 steps
+  // to the first pilot symbol, one step at each symbol boundary inside a
+  // window, and after each window the rest of the 1476 symbols to the next.
+  assign scramble_step = symbol_cross | (scramble_skip != 11'd0);
+
+  always_ff @(posedge clk) begin
+    if ((state == PERIOD) & divide_last) begin
+      scramble_x <= 18'h00001;
+      scramble_y <= 18'h3FFFF;
+    end else if (scramble_step) begin
+      scramble_x    <= {scramble_x[7] ^ scramble_x[0], scramble_x[17:1]};
+      scramble_y    <= {scramble_y[10] ^ scramble_y[7] ^ scramble_y[5] ^ scramble_y[0], scramble_y[17:1]};
+      scramble_prev <= scramble_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst_sync_n) begin
+      scramble_skip <= 11'd0;
+    end else if ((state == PERIOD) & divide_last) begin
+      scramble_skip <= 11'd1440;
+    end else if (window_advance) begin
+      scramble_skip <= 11'd1476 - 11'(symbol_count);
+    end else if (scramble_skip != 11'd0) begin
+      scramble_skip <= scramble_skip - 11'd1;
+    end
+  end
+
+  // Symbol boundaries inside a window, exact like its edges: from the
+  // start edge floor(x I / L) and its remainder, each boundary adds I / L
+  // as whole + rest / L. A boundary is held as the relative time at which
+  // the products of that symbol begin, which is the window's end offset
+  // from the boundary, as for the end edge.
+  assign symbol_start   = edge_offset & ~edge_end;
+  assign symbol_cross   = symbol_active & (symbol_count != 6'd35) & ~relative_over
+                        & (relative_time >= symbol_position);
+  assign boundary_base  = symbol_start ? (edge_quotient + end_offset) : symbol_position;
+  assign fraction_base  = symbol_start ? edge_remainder : symbol_fraction;
+  assign fraction_sum   = fraction_base + {1'b0, symbol_rest};
+  assign fraction_carry = fraction_sum >= {1'b0, held_length};
+
+  always_ff @(posedge clk) begin
+    if (~rst_sync_n | accept | restart) begin
+      symbol_active <= 1'b0;
+    end else if (symbol_start) begin
+      symbol_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_start | symbol_cross) begin
+      symbol_position <= boundary_base + 20'(symbol_whole) + 20'(fraction_carry);
+      symbol_fraction <= fraction_carry ? fraction_sum - {1'b0, held_length} : fraction_sum;
+    end
+    if (symbol_start) begin
+      symbol_count <= 6'd0;
+    end else if (symbol_cross) begin
+      symbol_count <= symbol_count + 6'd1;
+    end
+  end
+
+  // A product whose newer sample lies in symbol i is turned back by
+  // j^-(R(i) - R(i-1)), one cycle after its window flag, when the sequences
+  // have taken the step of that sample's boundary.
+  assign turn = scramble_now - scramble_prev;
+
+  always_ff @(posedge clk) begin
+    turned_valid <= window_valid;
+    case (turn)
+      2'd0: begin
+        turned_i <= 4'(signed'(window_i));
+        turned_q <= 4'(signed'(window_q));
+      end
+      2'd1: begin
+        turned_i <= 4'(signed'(window_q));
+        turned_q <= -4'(signed'(window_i));
+      end
+      2'd2: begin
+        turned_i <= -4'(signed'(window_i));
+        turned_q <= -4'(signed'(window_q));
+      end
+      default: begin
+        turned_i <= -4'(signed'(window_q));
+        turned_q <= 4'(signed'(window_i));
+      end
+    endcase
   end
 
   // ---------------------------------------------------------------- report

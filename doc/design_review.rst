@@ -565,3 +565,55 @@ listed with what covers them until such a review is made.
      - not made in this work
      - none
      - open
+
+11 Changes for the report mode, the pilot scrambling and APB answers
+====================================================================
+
+Specification sections 4.6 and 5.6 were changed: the report takes the mode
+of its peak, the estimator turns each pilot product back by the PLFRAME
+scrambling of code 0, and an APB answer completes only the transfer that
+issued its request. No review by a reviewer with only the requirements and
+the changed specification has been made of these changes. The points below
+were worked through while they were made, and are listed with what covers
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 18 6
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Handling
+     - Covered by
+     - Status
+   * - RB1
+     - A peak in the cycle in which a configuration register has taken a change, before the restart, would set the mode, record and center of a report still in flight
+     - medium
+     - such a peak and a peak of the restart cycle are not captured; the restart drops both
+     - lane bench ``mode_at_peak`` for the mode; no case places a second peak in that cycle while a report is in flight (mutant survivor, lane sign-off run)
+     - open for record and center
+   * - RB2
+     - An event that leaves the tracker in the cycle of the restart was searched with the old mode, and is accepted
+     - low
+     - it carries the mode of its peak, as specification 4.6 allows
+     - lane bench ``mode_at_peak`` (delays that keep the report)
+     - closed on RTL
+   * - RB3
+     - A product whose two samples lie in one symbol (symbol period above S samples) is turned back by the step of its newer sample's symbol
+     - low
+     - the rule is stated in specification 4.6 and the model follows it; at exactly S samples a symbol it never happens
+     - model against RTL on every case with pilots (``period_short``, ``period_long``, ``normal_pilots``, ``pilot_scrambled`` and others)
+     - closed on RTL
+   * - RB4
+     - Frames scrambled with another code than 0 give wrong pilot angles
+     - medium
+     - not supported, stated in specification 4.6 and the channelizer rules of the integration notes
+     - none
+     - open by scope
+   * - RB5
+     - The review of these changes by a reviewer with only the requirements and the changed specification, and a testbench written by someone other than the RTL's author
+     - medium
+     - not made in this work
+     - none
+     - open

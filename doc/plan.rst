@@ -1102,61 +1102,74 @@ rate is measured on noise alone in the case ``noise_default``.
 
 The cases are listed below.
 
-==================  =======  =======  ========  ==========================================
-Case                Cycles   Reports  Commands  Content
-==================  =======  =======  ========  ==========================================
-``sof_basic``       51,900   5        3         lane 0, short QPSK with pilots at S = 3
-                                                and 2, time_now wraps
-``mixed_hyp``       23,900   4        2         lane 0, narrow mode, short 8PSK at S = 4
-                                                and short 32APSK with pilots at S = 2,
-                                                gaps in valid
-``all_lanes``       36,000   52       36        16 probes, short frames at S = 2 and 3
-``dr2_burst``       15,400   32       16        16 probes, short 32APSK with pilots at
-                                                S = 2, all confirm in one cycle
-``noise_only``      8,000    0        0         noise on 16 probes, T = 12
-``wide_spacing``    19,000   2        0         lane 0, spacings 5 and 6, short 32APSK
-                                                without and with pilots, both at S = 5,
-                                                time_now crosses 2^31
-``narrow_spacing``  41,600   4        2         lane 0, narrow mode, spacings 6 and 5,
-                                                short 32APSK at S = 6 and with pilots
-                                                at S = 5
-``frame_miss``      56,400   5        3         lane 0, spacings 2 and 6, probe 0 with
-                                                missing SOFs at S = 2, short 32APSK at
-                                                S = 6 on probe 1
-``weak_sof``        9,800    16       0         16 probes, short 32APSK at S = 2, every
-                                                SOF just above T = 11 and no report at
-                                                T = 15, samples only around each SOF
-``narrow_pilots``   16,700   32       16        16 probes, narrow mode, short 32APSK with
-                                                pilots at S = 2, samples only around
-                                                each SOF and pilot block, refined angles
-                                                that change when every pilot window
-                                                ends one to three samples early
-``sof_standard``    22,400   4        2         lane 0, noiseless SOFs at zero offset,
-                                                each symbol held for S samples, S = 2
-                                                on hypothesis 0 and 3 on hypothesis 1
-``period_short``    19,000   4        2         lane 0, short 16APSK without and with
-                                                pilots, 1% short of S = 2
-``period_long``     19,000   4        2         lane 0, short 16APSK without and with
-                                                pilots, 1% long of S = 2
-``normal_pilots``   135,000  2        1         lane 0, normal QPSK with pilots at
-                                                S = 2, samples only around each SOF and
-                                                the last pilot block
-``noise_default``   65,536   4        4         Gaussian noise of sigma = 40 per
-                                                component on 16 probes, T = 15
-``locked_miss``     39,900   48       48        16 probes, short 32APSK with pilots at
-                                                S = 2, the SOFs of frames 2 and 4
-                                                missing, samples only around each SOF
-                                                and pilot block
-``pls_missing``     27,400   5        3         lane 0, short 32APSK with pilots at
-                                                S = 2 and short 16APSK with pilots at
-                                                S = 3, every PLS code missing
-``flag_lanes``      22,000   32       16        16 probes, on each lane one probe with
-                                                short 16APSK with pilots 1% short of
-                                                S = 2 and one with short 32APSK with
-                                                pilots at S = 2 and every PLS code
-                                                missing, samples only around each SOF
-                                                and pilot block
-==================  =======  =======  ========  ==========================================
+===================  =======  =======  ========  ==========================================
+Case                 Cycles   Reports  Commands  Content
+===================  =======  =======  ========  ==========================================
+``sof_basic``        51,900   5        3         lane 0, short QPSK with pilots at S = 3
+                                                 and 2, time_now wraps
+``mixed_hyp``        23,900   4        2         lane 0, narrow mode, short 8PSK at S = 4
+                                                 and short 32APSK with pilots at S = 2,
+                                                 gaps in valid
+``all_lanes``        36,000   49       33        16 probes, short frames at S = 2 and 3
+``dr2_burst``        15,400   32       16        16 probes, short 32APSK with pilots at
+                                                 S = 2, all confirm in one cycle
+``noise_only``       8,000    0        0         noise on 16 probes, T = 12
+``wide_spacing``     19,000   2        0         lane 0, spacings 5 and 6, short 32APSK
+                                                 without and with pilots, both at S = 5,
+                                                 time_now crosses 2^31
+``narrow_spacing``   41,600   4        2         lane 0, narrow mode, spacings 6 and 5,
+                                                 short 32APSK at S = 6 and with pilots
+                                                 at S = 5
+``frame_miss``       56,400   5        3         lane 0, spacings 2 and 6, probe 0 with
+                                                 missing SOFs at S = 2, short 32APSK at
+                                                 S = 6 on probe 1
+``weak_sof``         9,800    16       0         16 probes, short 32APSK at S = 2, every
+                                                 SOF just above T = 11 and no report at
+                                                 T = 15, samples only around each SOF
+``narrow_pilots``    16,700   32       16        16 probes, narrow mode, short 32APSK with
+                                                 pilots at S = 2, samples only around
+                                                 each SOF and pilot block, refined angles
+                                                 that change when every pilot window
+                                                 ends one to three samples early
+``sof_standard``     22,400   4        2         lane 0, noiseless SOFs at zero offset,
+                                                 each symbol held for S samples, S = 2
+                                                 on hypothesis 0 and 3 on hypothesis 1
+``period_short``     19,000   4        2         lane 0, short 16APSK without and with
+                                                 pilots, 1% short of S = 2
+``period_long``      19,000   4        2         lane 0, short 16APSK without and with
+                                                 pilots, 1% long of S = 2
+``normal_pilots``    135,000  2        1         lane 0, normal QPSK with pilots at
+                                                 S = 2, samples only around each SOF and
+                                                 the last pilot block
+``noise_default``    65,536   4        4         Gaussian noise of sigma = 40 per
+                                                 component on 16 probes, T = 15
+``locked_miss``      39,900   48       48        16 probes, short 32APSK with pilots at
+                                                 S = 2, the SOFs of frames 2 and 4
+                                                 missing, samples only around each SOF
+                                                 and pilot block
+``pls_missing``      27,400   5        3         lane 0, short 32APSK with pilots at
+                                                 S = 2 and short 16APSK with pilots at
+                                                 S = 3, every PLS code missing
+``flag_lanes``       22,000   32       16        16 probes, on each lane one probe with
+                                                 short 16APSK with pilots 1% short of
+                                                 S = 2 and one with short 32APSK with
+                                                 pilots at S = 2 and every PLS code
+                                                 missing, samples only around each SOF
+                                                 and pilot block
+``pilot_scrambled``  52,000   7        5         lane 0, noiseless short frames with
+                                                 pilots at zero offset, each symbol held
+                                                 for 2 samples, spacing 2 on both
+                                                 hypotheses
+``foreign_peak``     36,000   7        5         lane 0, noiseless frames at S = 2 on
+                                                 probe 0 with a lone SOF at S = 3
+                                                 between two of them, S = 3 on probe 1
+``six_second``       23,000   2        0         lane 0, spacings 5 and 6, S = 5 on probe
+                                                 0 and S = 6 on probe 1, offsets of 30
+                                                 and -30
+===================  =======  =======  ========  ==========================================
+
+Every case scrambles each frame after its PLHEADER with the sequence of
+EN 302 307-1, section 5.5.4, code 0, as the standard sends it.
 
 The lane testbench runs the cases in the runs listed below. Its bench list is
 limited to twelve runs, so ``frame_miss`` runs inside ``mixed_hyp``,
@@ -1167,8 +1180,10 @@ limited to twelve runs, so ``frame_miss`` runs inside ``mixed_hyp``,
 Lane run            Cases
 ==================  ======================================================
 ``workload``        ``all_lanes``
-``sof_basic``       ``sof_basic``, ``wide_spacing``, ``sof_standard``
-``mixed_hyp``       ``mixed_hyp``, ``narrow_spacing``, ``frame_miss``
+``sof_basic``       ``sof_basic``, ``wide_spacing``, ``sof_standard``,
+                    ``pilot_scrambled``
+``mixed_hyp``       ``mixed_hyp``, ``narrow_spacing``, ``frame_miss``,
+                    ``foreign_peak``, ``six_second``
 ``period``          ``period_short``, ``period_long``, ``pls_missing``
 ``noise_only``      ``noise_only``, ``noise_default``
 ``normal_pilots``   ``normal_pilots``
@@ -1176,7 +1191,9 @@ Lane run            Cases
 ``overflow``        ``all_lanes``, with one report dropped
 ``reset``           ``dr2_burst``, cut by ``rst_n`` and then replayed
 ``reset_random``    ``dr2_burst``, after random states and resets
-``retarget``        ``sof_basic``
+``restart``         ``sof_basic`` with a new record and center for probe 1,
+                    then ``sof_standard`` switched to narrow at 24 delays
+                    after a peak
 ==================  ======================================================
 
 The top testbench runs ``locked_miss`` and ``flag_lanes`` after
@@ -1195,12 +1212,12 @@ block of each frame.
 At S = 2 the 40 cycles after a SOF hold PLHEADER symbols up to 45, so the flag
 unit reads pairs 2 to 9 of a gated frame and finds pairs 10 and 11 missing.
 Every confirming search in ``narrow_pilots``, ``normal_pilots`` and
-``locked_miss`` reads the flag as pilots from those pairs, and 13 probes of
-``weak_sof`` read it as plain. On probes 2, 3 and 9 of ``weak_sof`` the
-stored peak lies 36 cycles after the peak time of the first SOF, where the
-gated window ends, and none of its PLS samples is valid. These three searches
-read the flag as unknown and take the length from the interval alone, so the
-case covers a frame whose PLS code is missing.
+``locked_miss`` reads the flag as pilots from those pairs, and 15 probes of
+``weak_sof`` read it as plain. On probe 5 of ``weak_sof`` the stored peak
+lies 36 cycles after the peak time of the first SOF, where the gated window
+ends, and none of its PLS samples is valid. That search reads the flag as
+unknown and takes the length from the interval alone, so the case covers a
+frame whose PLS code is missing.
 
 The frames of ``weak_sof`` are plain, so an unknown flag and a plain one give
 the same length there. In ``pls_missing`` the frames carry pilots, and
@@ -1209,7 +1226,7 @@ whose idle lines carry random values. Probe 0 sends k = 15 at S = 2 and probe
 1 sends k = 13 at S = 3. The plain length of each pair fits as well, because
 E_14 lies 288 tu below the interval of probe 0, within its tolerance of 832
 tu, and E_12 lies 432 tu below that of probe 1, within 1,552 tu. Both
-confirming searches read F = (0, 0), with C = (28, 1) and (26, 0), so the
+confirming searches read F = (0, 0), with C = (26, 0) and (29, 3), so the
 flag is unknown and all five reports carry the k sent. A flag read as plain
 would give k = 14 and 12. The lane testbench checks the length of every
 report against the one sent, as in ``period``.
@@ -1223,15 +1240,15 @@ and those ten products cancel.
 In ``period_short`` and ``period_long`` the model reports the k sent in all
 eight reports. The search that confirms each probe reads the flag of the
 stored peak given below. The margin is smallest on probe 1 of
-``period_short``, where F_I is -5.
+``period_short``, where F_I is -6.
 
 ================  =====  ======  ======  ========  =========  ======
 Case              Probe  k sent  MODCOD  C         F          Flag
 ================  =====  ======  ======  ========  =========  ======
-``period_short``  0      12      18      (27, -3)  (9, 2)     plain
-``period_short``  1      13      20      (27, -1)  (-5, -1)   pilots
-``period_long``   0      12      18      (30, 2)   (8, -1)    plain
-``period_long``   1      13      20      (26, 4)   (-6, 1)    pilots
+``period_short``  0      12      18      (26, -1)  (9, 1)     plain
+``period_short``  1      13      20      (26, 0)   (-6, 3)    pilots
+``period_long``   0      12      18      (28, 1)   (7, -1)    plain
+``period_long``   1      13      20      (24, 4)   (-7, -1)   pilots
 ================  =====  ======  ======  ========  =========  ======
 
 In ``normal_pilots`` the refined report places the last pilot window at

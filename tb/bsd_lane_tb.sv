@@ -884,10 +884,15 @@ module bsd_lane_tb;
     check_standard = 1'b0;
   endtask
 
+  // foreign_peak: a lone SOF of the other hypothesis between two frames of
+  // a locked probe, which the tracker must ignore. six_second: S = 6 on the
+  // second hypothesis of probe 1.
   task automatic test_mixed_hyp();
     run_case_compared("mixed_hyp");
     run_case_compared("narrow_spacing");
     run_case_compared("frame_miss");
+    run_case_compared("foreign_peak", 1'b0);
+    run_case_compared("six_second");
   endtask
 
   // Reports on noise at T = 15 come from false peaks a legal length apart
@@ -1364,6 +1369,7 @@ module bsd_lane_tb;
       "workload":       test_workload();
       "sof_basic":      test_sof_basic();
       "mixed_hyp":      test_mixed_hyp();
+      "foreign_peak":   run_case_compared("foreign_peak", 1'b0);
       "frame_miss":     run_case_compared("frame_miss");
       "period":         test_period();
       "normal_pilots":  test_normal_pilots();

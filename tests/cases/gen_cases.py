@@ -815,6 +815,59 @@ def pilot_scrambled(rng):
     return case
 
 
+def foreign_peak(rng):
+    # Probe 0 is locked on frames at S = 2 (hypothesis 0) when, between two
+    # of its SOFs, the probe carries a lone SOF at S = 3 for a few symbols,
+    # which peaks on hypothesis 1. The locked tracker ignores that peak, so
+    # every frame of probe 0 is still reported. Probe 1 carries frames alone.
+    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
+                          enable=0x0003, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x03000000)
+    case = Case("foreign_peak", config, 36000)
+    frames = TimedStream(2, 12, 1000, 0.0, hold=True, snr_db=None,
+                         amplitude=68.0)
+    lone = TimedStream(3, 15, 21000, 0.0, hold=True, snr_db=None,
+                       amplitude=68.0)
+    window = slice(21000 - 30, 21000 + 26 * 3 + 30)
+    for _ in range(100):
+        valid, i_data, q_data = frames.render(rng, case.num_cycles)
+        _, lone_i, lone_q = lone.render(rng, case.num_cycles)
+        i_data[window] = lone_i[window]
+        q_data[window] = lone_q[window]
+        rendered = (valid, i_data, q_data)
+        chain, peaks = run_probe(config, 0, rendered)
+        foreign = [peak for peak in peaks if peak.hypothesis == 1]
+        if (accepted(frames, chain, peaks, case.num_cycles, True, False)
+                and len(foreign) == 1
+                and chain.events[0][0] < foreign[0].event_cycle):
+            case.place(0, rendered, frames)
+            break
+    else:
+        raise RuntimeError("foreign_peak: no draw with one foreign peak")
+    add_stream(case, rng, 1,
+               TimedStream(3, 14, 1500, 0.0, hold=True, snr_db=None,
+                           amplitude=68.0),
+               exact=True, clean=True, single_maximum=True)
+    return case
+
+
+def six_second(rng):
+    # Probe 1 at S = 6 on hypothesis 1 and probe 0 at S = 5 on hypothesis 0,
+    # each at an offset near an eighth of a turn, so that the first report's
+    # angle follows every tap of the correlation at the peak.
+    config = model.Config(rate_mode=0, spacing=(5, 6), threshold=15,
+                          enable=0x0003, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x03400000)
+    case = Case("six_second", config, 23000)
+    add_stream(case, rng, 0, Stream(5, 14, 1100, 30.0, amplitude=124.0),
+               clean=True, single_maximum=True)
+    add_stream(case, rng, 1, Stream(6, 14, 1300, -30.0, amplitude=124.0),
+               clean=True, single_maximum=True)
+    return case
+
+
 def sof_figures(case, result):
     lines = []
     for probe in sorted(case.streams):
@@ -1194,7 +1247,7 @@ SHARED_CASES = [sof_basic, mixed_hyp, all_lanes, dr2_burst, noise_only]
 OWN_CASES = [wide_spacing, narrow_spacing, frame_miss, weak_sof,
              narrow_pilots, sof_standard, period_short, period_long,
              normal_pilots, noise_default, locked_miss, pls_missing,
-             flag_lanes, pilot_scrambled]
+             flag_lanes, pilot_scrambled, foreign_peak, six_second]
 CASES = SHARED_CASES + OWN_CASES
 
 

@@ -815,40 +815,49 @@ def pilot_scrambled(rng):
     return case
 
 
-def foreign_peak(rng):
-    # Probe 0 is locked on frames at S = 2 (hypothesis 0) when, between two
-    # of its SOFs, the probe carries a lone SOF at S = 3 for a few symbols,
-    # which peaks on hypothesis 1. The locked tracker ignores that peak, so
-    # every frame of probe 0 is still reported. Probe 1 carries frames alone.
-    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
-                          enable=0x0003, record=probe_records(),
-                          center=probe_centers(rng), rolloff=rolloff_word(rng),
-                          lead=256, time_start=0x03000000)
-    case = Case("foreign_peak", config, 36000)
-    frames = TimedStream(2, 12, 1000, 0.0, hold=True, snr_db=None,
-                         amplitude=68.0)
-    lone = TimedStream(3, 15, 21000, 0.0, hold=True, snr_db=None,
-                       amplitude=68.0)
-    window = slice(21000 - 30, 21000 + 26 * 3 + 30)
+def with_lone_sof(case, rng, probe, frames, lone, lone_sof):
+    """A probe's frames with a lone SOF of the other hypothesis in place
+    of a few of its symbols, which peaks once while the probe is locked."""
+    window = slice(lone_sof - 30, lone_sof + 26 * lone.spacing + 30)
+    foreign_hypothesis = 1 - case.config.spacing_raw.index(frames.spacing)
     for _ in range(100):
         valid, i_data, q_data = frames.render(rng, case.num_cycles)
         _, lone_i, lone_q = lone.render(rng, case.num_cycles)
         i_data[window] = lone_i[window]
         q_data[window] = lone_q[window]
         rendered = (valid, i_data, q_data)
-        chain, peaks = run_probe(config, 0, rendered)
-        foreign = [peak for peak in peaks if peak.hypothesis == 1]
+        chain, peaks = run_probe(case.config, probe, rendered)
+        foreign = [peak for peak in peaks
+                   if peak.hypothesis == foreign_hypothesis]
         if (accepted(frames, chain, peaks, case.num_cycles, True, False)
                 and len(foreign) == 1
                 and chain.events[0][0] < foreign[0].event_cycle):
-            case.place(0, rendered, frames)
-            break
-    else:
-        raise RuntimeError("foreign_peak: no draw with one foreign peak")
-    add_stream(case, rng, 1,
-               TimedStream(3, 14, 1500, 0.0, hold=True, snr_db=None,
-                           amplitude=68.0),
-               exact=True, clean=True, single_maximum=True)
+            case.place(probe, rendered, frames)
+            return
+    raise RuntimeError(f"{case.name}: no draw with one foreign peak")
+
+
+def foreign_peak(rng):
+    # Each probe is locked on noiseless frames (probe 0 at S = 2 on
+    # hypothesis 0, probe 1 at S = 3 on hypothesis 1) when, between two of
+    # its SOFs, it carries a lone SOF at the other spacing for a few
+    # symbols, which peaks on the other hypothesis. The locked tracker
+    # ignores that peak, so every frame is still reported.
+    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
+                          enable=0x0003, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x03000000)
+    case = Case("foreign_peak", config, 36000)
+    with_lone_sof(case, rng, 0,
+                  TimedStream(2, 12, 1000, 0.0, hold=True, snr_db=None,
+                              amplitude=68.0),
+                  TimedStream(3, 15, 21000, 0.0, hold=True, snr_db=None,
+                              amplitude=68.0), 21000)
+    with_lone_sof(case, rng, 1,
+                  TimedStream(3, 14, 1500, 0.0, hold=True, snr_db=None,
+                              amplitude=68.0),
+                  TimedStream(2, 15, 17000, 0.0, hold=True, snr_db=None,
+                              amplitude=68.0), 17000)
     return case
 
 

@@ -591,8 +591,8 @@ them.
      - A peak in the cycle in which a configuration register has taken a change, before the restart, would set the mode, record and center of a report still in flight
      - medium
      - such a peak and a peak of the restart cycle are not captured; the restart drops both
-     - lane bench ``mode_at_peak`` for the mode; no case places a second peak in that cycle while a report is in flight (mutant survivor, lane sign-off run)
-     - open for record and center
+     - lane bench ``mode_at_peak`` for the mode, ``change_at_peak`` for the center (a lone peak while the confirm report is in flight, the change at it and up to two cycles either side); hand-made copies without the change term and without the restart term both fail it
+     - closed on RTL
    * - RB2
      - An event that leaves the tracker in the cycle of the restart was searched with the old mode, and is accepted
      - low

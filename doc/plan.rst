@@ -1166,6 +1166,10 @@ Case                 Cycles   Reports  Commands  Content
 ``six_second``       23,000   2        0         lane 0, spacings 5 and 6, S = 5 on probe
                                                  0 and S = 6 on probe 1, offsets of 30
                                                  and -30
+``change_at_peak``   19,000   2        1         lane 0, noiseless frames at S = 2 on
+                                                 probe 0, a lone SOF in place of the
+                                                 second frame's PLS code that peaks 60
+                                                 cycles after its SOF (mark 0)
 ===================  =======  =======  ========  ==========================================
 
 Every case scrambles each frame after its PLHEADER with the sequence of
@@ -1189,7 +1193,9 @@ Lane run            Cases
 ``normal_pilots``   ``normal_pilots``
 ``backpressure``    ``all_lanes``, with reports held behind a low ready
 ``overflow``        ``all_lanes``, with one report dropped
-``reset``           ``dr2_burst``, cut by ``rst_n`` and then replayed
+``reset``           ``dr2_burst``, cut by ``rst_n`` and then replayed;
+                    ``change_at_peak`` with probe 0's center changed at
+                    the lone peak and up to two cycles either side
 ``reset_random``    ``dr2_burst``, after random states and resets
 ``restart``         ``sof_basic`` with a new record and center for probe 1,
                     then ``sof_standard`` switched to narrow at 24 delays

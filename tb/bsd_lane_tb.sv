@@ -32,6 +32,7 @@ module bsd_lane_tb;
   localparam int CFG_CENTER     = 20;
   localparam int CFG_TIME_START = 38;
   localparam int CFG_CYCLES     = 39;
+  localparam int CFG_MARK       = 42;
 
   // link policies
   localparam int READY_HIGH     = 0;
@@ -1339,6 +1340,59 @@ module bsd_lane_tb;
     end
   endtask
 
+  // Specification 4.6: a report finished after a change carries the center
+  // of its peak. In change_at_peak a lone SOF peaks on probe 0 (mark 0) while
+  // the confirm report is still in the estimator. cfg_center of probe 0 is
+  // changed so that its register takes the new value in the cycle of that
+  // peak, and one and two cycles before and after it, each from a fresh
+  // rst_n. The confirm report must leave with the old center each time.
+  task automatic test_change_at_peak();
+    logic [RPT_W-1:0] wanted;
+    logic [15:0] old_center;
+    int change_line;
+    load_case("change_at_peak");
+    if (case_report_count == 0) begin
+      fail("change_at_peak has no report");
+      return;
+    end
+    wanted = case_rpt[0][RPT_W-1:0];
+    old_center = case_cfg[CFG_CENTER][15:0];
+    for (int shift = -2; shift <= 2; shift++) begin
+      feeding = 1'b0;
+      link_checks = 1'b0;
+      cfg_center = '0;
+      assert_reset(RESET_LENGTH);
+      #(30 * NARROW_PERIOD);
+      wait_cycles(8);
+
+      check_latency = 1'b0;
+      expected_count = 1;
+      expected_next = 0;
+      expected[0] = wanted;
+      expected_skip[0] = 1'b0;
+      taken_count = 0;
+      link_checks = 1'b1;
+      start_case();
+
+      // the register takes the pins one edge after they change, and the
+      // peak reaches the tracker in the cycle after its time stamp line
+      change_line = int'(case_cfg[CFG_MARK]) + PEAK_LATENCY + 1 + shift;
+      while (feeding && line_index < change_line) begin
+        wait_cycles(1);
+      end
+      cfg_center[15:0] = old_center ^ 16'h5A5A;
+      wait_cycles(200);
+      feeding = 1'b0;
+      if (taken_count != 1) begin
+        fail($sformatf("%0d reports after a change %0d cycles from the lone peak", taken_count, shift));
+      end
+    end
+    link_checks = 1'b0;
+    assert_reset(RESET_LENGTH);
+    #(30 * NARROW_PERIOD);
+    note("the confirm report kept its center at every change near the lone peak");
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1377,7 +1431,10 @@ module bsd_lane_tb;
       "noise_only":     test_noise_only();
       "backpressure":   test_backpressure();
       "overflow":       test_overflow();
-      "reset":          test_reset();
+      "reset": begin
+        test_reset();
+        test_change_at_peak();
+      end
       "reset_random":   test_reset_random();
       "shift":          test_shift();
       "retarget":       test_retarget();
@@ -1391,6 +1448,7 @@ module bsd_lane_tb;
         test_retarget();
         test_mode_at_peak();
       end
+      "change_at_peak": test_change_at_peak();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

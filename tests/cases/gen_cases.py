@@ -369,6 +369,7 @@ class Case:
         self.ideal = False
         self.noise_reports = False
         self.summary = None
+        self.marks = []
         self.valid = np.zeros((num_cycles, model.NUM_PROBES), dtype=bool)
         self.i_data = np.zeros((num_cycles, model.NUM_PROBES), dtype=np.int64)
         self.q_data = np.zeros((num_cycles, model.NUM_PROBES), dtype=np.int64)
@@ -861,6 +862,41 @@ def foreign_peak(rng):
     return case
 
 
+def change_at_peak(rng):
+    # Probe 0 confirms on its second SOF (S = 2, noiseless), and a lone SOF
+    # of the same spacing in place of that frame's PLS code peaks 60 cycles
+    # later, while the confirm report is still in the estimator. The locked
+    # tracker ignores that peak. The lane testbench changes the probe's
+    # center at that peak (mark 0, its sample cycle).
+    config = model.Config(rate_mode=0, spacing=(2, 3), threshold=15,
+                          enable=0x0001, record=probe_records(),
+                          center=probe_centers(rng), rolloff=rolloff_word(rng),
+                          lead=256, time_start=0x03800000)
+    case = Case("change_at_peak", config, 19000)
+    frames = TimedStream(2, 12, 1000, 0.0, hold=True, snr_db=None,
+                         amplitude=68.0)
+    confirm = frames.peak_cycles(case.num_cycles)[1]
+    lone_peak = confirm + 60
+    lone_sof = lone_peak - 25 * 2
+    lone = TimedStream(2, 15, lone_sof, 0.0, hold=True, snr_db=None,
+                       amplitude=68.0)
+    window = slice(lone_sof - 4, lone_peak + 6)
+    for _ in range(100):
+        valid, i_data, q_data = frames.render(rng, case.num_cycles)
+        _, lone_i, lone_q = lone.render(rng, case.num_cycles)
+        i_data[window] = lone_i[window]
+        q_data[window] = lone_q[window]
+        rendered = (valid, i_data, q_data)
+        chain, peaks = run_probe(config, 0, rendered)
+        cycles = [peak.sample_cycle for peak in peaks]
+        if (accepted(frames, chain, peaks, case.num_cycles, True, False)
+                and lone_peak in cycles):
+            case.place(0, rendered, frames)
+            case.marks = [lone_peak]
+            return case
+    raise RuntimeError("change_at_peak: no draw with the lone peak")
+
+
 def six_second(rng):
     # Probe 1 at S = 6 on hypothesis 1 and probe 0 at S = 5 on hypothesis 0,
     # each at an offset near an eighth of a turn, so that the first report's
@@ -1256,7 +1292,8 @@ SHARED_CASES = [sof_basic, mixed_hyp, all_lanes, dr2_burst, noise_only]
 OWN_CASES = [wide_spacing, narrow_spacing, frame_miss, weak_sof,
              narrow_pilots, sof_standard, period_short, period_long,
              normal_pilots, noise_default, locked_miss, pls_missing,
-             flag_lanes, pilot_scrambled, foreign_peak, six_second]
+             flag_lanes, pilot_scrambled, foreign_peak, six_second,
+             change_at_peak]
 CASES = SHARED_CASES + OWN_CASES
 
 
@@ -1374,6 +1411,7 @@ def config_lines(case, result):
                (f"{case.num_cycles:08x}", "cycles"),
                (f"{len(result.top_reports):08x}", "reports"),
                (f"{len(result.commands):08x}", "retune commands")]
+    fields += [(f"{mark:08x}", f"mark {n}") for n, mark in enumerate(case.marks)]
     return [f"{value:<10s}// {name}" for value, name in fields]
 
 

@@ -1,19 +1,19 @@
 name,figure,value
 bsd_lane,bench_peak_latency_cycles,10
 bsd_lane,bench_samples_per_lane_cycle,2
-bsd_lane,cell_area_um2,5601.2
+bsd_lane,cell_area_um2,5851.36
 bsd_lane,core_area_um2,10878.6
 bsd_lane,die_area_um2,11341.1
 bsd_lane,excepted_endpoints,74
 bsd_lane,exceptions,46
-bsd_lane,hold_slack_ns,0.004772
+bsd_lane,hold_slack_ns,0.005503
 bsd_lane,max_delays_ns,0.888889
 bsd_lane,period_ns,0.888889
-bsd_lane,power_mw,22.815
-bsd_lane,setup_slack_ns,0.028262
-bsd_lane,synth_cells,41011
-bsd_lane,timed_endpoints,27967
-bsd_lane,wire_length_um,139531
+bsd_lane,power_mw,23.4248
+bsd_lane,setup_slack_ns,0.014136
+bsd_lane,synth_cells,42606
+bsd_lane,timed_endpoints,29197
+bsd_lane,wire_length_um,148550
 bsd_top,bench_samples_per_lane_cycle,2
 bsd_top,bench_switch_slow_cycles,13.1
 bsd_top,cell_area_um2,4727.24

@@ -288,7 +288,24 @@ are not applicable before global routing.
      - 0
      - n/a
      - 4,488.5 (cells after the tree)
-
+   * - lane-r11
+     - lane RTL of ``ae90d17`` (report mode of the peak, pilot products descrambled), lane-r10's flow; 52.59% at the floorplan
+     - GDS, full sign-off (PASS)
+     - +14.1 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 0
+     - 0
+     - 5,851.4 (cells)
+   * - top-r11
+     - top RTL of ``ae90d17`` (APB answers owned by their transfer) from synthesis against lane-r11's views, top-r10's flow
+     - GDS, flavour-swap stage (7 swaps for slew), sign-off running
+     - +10.0 (tree step, estimate)
+     - 0 (tree step)
+     - +8.3 (tree step)
+     - 0
+     - 13,551 after the first pass
+     - not read
 2 Records
 =========
 
@@ -330,6 +347,10 @@ are not applicable before global routing.
   and the lane with scan followers.
 * ``top-r10.rst``: the top's buffers by cause in top-r9, and the top with
   its mux fed ahead of the lanes.
+* ``lane-r11.rst``: the lane with the report mode of the peak and the pilot
+  products descrambled, and its sign-off.
+* ``top-r11.rst``: the top with APB answers owned by their transfer,
+  against lane-r11.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -338,5 +359,5 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r10 and top-r9); signoff writes it. The figures of top-r8,
+``--record`` (lane-r11 and top-r9); signoff writes it. The figures of top-r8,
 released in version 1.0, are in ``release-r9.rst``.

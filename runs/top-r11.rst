@@ -1,0 +1,82 @@
+.. ============================================================================
+.. top-r11.rst  Top with APB answers owned by their transfer
+.. ============================================================================
+
+=============================================================
+Run top-r11: APB answers owned by their transfer, on lane-r11
+=============================================================
+
+top-r11 is the top of commit ``ae90d17`` taken from synthesis through the
+flow at 8 threads against lane-r11's timing views (one session a corner),
+with top-r10's flow (the top's mux fed from a row root of the trunk
+tree), then the pin bridges, the routed timing run and the flavour-swap
+stage.
+
+1 Fault and fix
+===============
+
+A TBL_CMD that started right after ``presetn`` took the answer of the
+access that ``presetn`` had cut. ``presetn`` cleared the waiting transfer
+but kept its request up until the sample domain answered, and
+``table_answer`` did not check which transfer had issued the request. In
+the top bench's new test ``cmd_presetn`` (a TBL_CMD read waiting behind a
+pending commit and its copy, cut by ``presetn`` 15 to 35 ns into its
+access phase, and a new TBL_CMD in the first pclk cycle after the
+release) the RTL of ``706d1cd`` completed the new read on the cut
+access's answer, before the window was cleared::
+
+    CHECK FAILED (cmd_presetn, line 1721): TBL_CTRL after the cut access ended:
+    0x80 reads 0x00000028, expected 0x00000000 under mask 0x00001fff
+
+``bsd_apb`` now marks that the waiting transfer issued the pending request
+(``table_issued``, ``commit_issued``), and an answer or an abandon
+completes only that transfer. The new read then waits until the cut access
+has ended and the window has been cleared, and reads record 0 of input 0;
+a new write to the active table completes with PSLVERR (three trials, all
+pass). The commit's answer took the same form and is mended the same way.
+No test covers it. By reasoning, not by a run: the sample domain answers
+a commit at once, so its four-phase handshake takes about five pclk
+cycles, and with ``presetn`` held for at least eight cycles it has ended
+before a new COMMIT can start, unless the sample clock stops for longer
+than that.
+
+2 Flow
+======
+
+The table compares the flow's figures with top-r10 (against lane-r10's
+views, at commit ``d5edaf6``). Slack at the tree step is the flow's own
+estimate at the slow corner, after its repair with 10 ps margins.
+
+=================================  ==============  ==============
+Figure                             top-r10         top-r11
+=================================  ==============  ==============
+Repair buffers at placement        1,461           1,498
+Hold buffers at the tree           1,419           1,123
+Setup after the tree's repair      -12.2 ps        +10.0 ps
+Hold after the tree's repair       +1.6 ps         +8.3 ps
+Global route overflow              0               0
+Repair and hold buffers at GRT     not recorded    157, 52
+Detailed route, first pass         13,572          13,551
+=================================  ==============  ==============
+
+Global routing left no overflow at 11.8% of the routing resource (M2 16.8%,
+M6 17.1%), yet the first pass of detailed routing took 38.5 minutes and
+left 13,551 violations, like top-r9 (13,251) and top-r10 (13,572). The
+second pass took 44 minutes (1,313 left), the third 13 (863), the fourth
+7 (14), and the last passes left none, so detailed routing took 104
+minutes and synthesis to detailed route 148 minutes. The passes' markers
+were not read; the slow first passes on an uncongested global route point
+at pin access rather than track demand, which is still to be looked at.
+
+3 Sign-off
+==========
+
+The routed timing run before the flavour-swap stage (``--only
+parasitics,slack,electrical``) passed slack, 63 of 63 (setup +9.5 ps,
+hold +1.6 ps), and failed electrical on 11 pins over the 320 ps slew
+limit at the slow corner in every mode, the worst at ``u_cfg/_2170_/Y``
+(334.2 ps). The stage swapped 7 cells in wide to SLVT for slew (five
+inverters in ``u_cfg``, one in ``u_merge`` and the input buffer
+``input48``), none in narrow or shift.
+
+SIGNOFF_RESULT

@@ -299,13 +299,14 @@ are not applicable before global routing.
      - 5,851.4 (cells)
    * - top-r11
      - top RTL of ``ae90d17`` (APB answers owned by their transfer) from synthesis against lane-r11's views, top-r10's flow
-     - GDS, flavour-swap stage (7 swaps for slew), sign-off running
-     - +10.0 (tree step, estimate)
-     - 0 (tree step)
-     - +8.3 (tree step)
+     - GDS, flavour-swap stage (7 swaps for slew), full sign-off (PASS)
+     - +9.5 (wide, sign-off)
      - 0
-     - 13,551 after the first pass
-     - not read
+     - +1.6 (shift, FF, sign-off)
+     - 0
+     - 0 (13,551 after the first pass)
+     - 4,489.5 (cells)
+
 2 Records
 =========
 
@@ -359,5 +360,5 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r11 and top-r9); signoff writes it. The figures of top-r8,
+``--record`` (lane-r11 and top-r11); signoff writes it. The figures of top-r8,
 released in version 1.0, are in ``release-r9.rst``.

@@ -16,16 +16,16 @@ bsd_lane,timed_endpoints,29197
 bsd_lane,wire_length_um,148550
 bsd_top,bench_samples_per_lane_cycle,2
 bsd_top,bench_switch_slow_cycles,13.1
-bsd_top,cell_area_um2,4727.24
+bsd_top,cell_area_um2,4489.53
 bsd_top,core_area_um2,133785
 bsd_top,die_area_um2,135379
-bsd_top,excepted_endpoints,15342
+bsd_top,excepted_endpoints,15358
 bsd_top,exceptions,71
-bsd_top,hold_slack_ns,0.002339
+bsd_top,hold_slack_ns,0.001613
 bsd_top,max_delays_ns,27.2178
 bsd_top,period_ns,0.888889
-bsd_top,power_mw,248.921
-bsd_top,setup_slack_ns,0.006433
-bsd_top,synth_cells,29026
-bsd_top,timed_endpoints,33575
-bsd_top,wire_length_um,476658
+bsd_top,power_mw,250.165
+bsd_top,setup_slack_ns,0.009549
+bsd_top,synth_cells,29006
+bsd_top,timed_endpoints,33068
+bsd_top,wire_length_um,469292

@@ -79,4 +79,68 @@ limit at the slow corner in every mode, the worst at ``u_cfg/_2170_/Y``
 inverters in ``u_cfg``, one in ``u_merge`` and the input buffer
 ``input48``), none in narrow or shift.
 
-SIGNOFF_RESULT
+``signoff run signoff/bsd_top.toml --record -j 8`` on the databases after
+the stage ended in SIGNOFF PASS with 29 checks passed and 5 not
+applicable (65 minutes, DRC 279 windows), reading lane-r11's sign-off for
+``levels``. It wrote the top's figures to ``runs/signoff.csv``.
+
+=====================  ===============================  ===============================
+Figure                 top-r9 (release 1.1)             top-r11
+=====================  ===============================  ===============================
+Setup WNS              +6.4 ps (wide, SS)               +9.5 ps (wide, SS)
+Hold WNS               +2.3 ps (shift, FF)              +1.6 ps (shift, FF)
+Slew, worst            319.4 ps                         317.4 ps (u_cfg, SS)
+Static drop, VDD/VSS   1.22%, 1.06%                     1.22%, 1.07%
+Power (workload, TT)   248.9 mW                         250.2 mW
+Cell area (own)        4,700.1 um2 after the tree       4,489.5 um2
+Synthesized cells      29,026                           29,006
+DRC, LVS               clean, 7 of 7                    258 rules on 279 windows clean,
+                                                        7 of 7
+Bench, coverage        17 of 17, 93.37%, 90.93%         18 of 18, 93.99%, 91.57%
+Mutants caught         28 of 30, 17 of 20               28 of 30, 16 of 20
+=====================  ===============================  ===============================
+
+The worst setup path runs inside the merge (``u_merge/full[4]`` to its
+report word), and the worst hold path (shift, FF) from the APB's staged
+center into ``u_cfg``.
+
+4 Project reports
+=================
+
+The reports ran on the databases after the flavour-swap stage, beside the
+top's sign-off run, flat timing and the clock report with the netlists and
+parasitics of the two sign-off runs.
+
+=========================  ==================================================
+Report                     Result
+=========================  ==================================================
+Flat timing                65 of 66 limits pass. Setup +9.5 ps (wide, slow),
+                           +95.6 ps (narrow and shift, slow); hold +2.7 ps
+                           at the fast corner in wide and narrow, -0.1 ps in
+                           shift (FAIL, one path)
+Clock report               pass: insertion 503.7 ps wide and 514.1 ps narrow
+                           at the slow corner, skew 36.0 ps in a lane, 71.8
+                           ps and 80.8 ps across the block
+Scan shift, top            18 chains, 58,853 flops, pass
+Four-state reset           lane RTL, top RTL, both routed netlists, pass
+Full-netlist rate switch   pass: 13.82 clk_narrow cycles at most, 198 reports
+                           and 189 commands checked, 17 reports across a
+                           switch, time base lost 4.13 to 6.21 tu (to
+                           narrow) and 1.56 to 2.81 tu (to wide)
+SLVT share                 24.26% of the block (lane 23.47%, top 32.59%)
+Channels                   pass
+Floorplan and scan check   pass, widest channel 11.106 um
+=========================  ==================================================
+
+The flat hold miss runs from ``scan_in[0]`` (input port in shift, its
+delay referred to the top's clock at ``u_slot/record_2[5]``) into lane 0's
+first chain flop ``g_probe[0].peak_center[2]``, whose clock arrives later
+through the lane's own tree::
+
+    Startpoint: scan_in[0] (input port clocked by tclk)
+    Endpoint: u_lane0/g_probe[0].peak_center[2]$_DFFE_PP_
+                                  -0.1   slack (VIOLATED)
+
+Sign-off judges that path through the lane's timing view and passes it.
+A delay on the top's side of that port (a hold buffer or a slower flavour
+of its input buffer, by ECO on the routed database) is still to be made.

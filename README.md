@@ -18,8 +18,10 @@ release records `d140127`; this checkout carries no tags). Since then three
 functional faults have been mended, so the RTL of both levels has changed
 and both levels are being taken through the flow again: the lane (run
 lane-r11, commit `ae90d17`'s RTL) passes `signoff run` (SIGNOFF PASS, 27
-checks); the top (run top-r11) has reached detailed routing, and its
-sign-off and most of the project's reports on it are not yet on record. Nothing of this work is
+checks); the top (run top-r11, built from synthesis against lane-r11's views, after
+its flavour-swap stage) passes `signoff run` (SIGNOFF PASS, 29 checks).
+Every project report passes on the two databases but flat timing, which
+fails one of its 66 limits by 0.1 ps. Nothing of this work is
 released. The figures below come from runs lane-r11 and top-r11, whose
 design and flow inputs are those of commit `ae90d17`, unless a row says
 otherwise.
@@ -73,9 +75,22 @@ and with the release runs of version 1.1 (lane-r9, top-r9 at `34746e8`).
 | Top bench | every run | 18 of 18 items (12 runs) | every run | `signoff run --only design,bench` |
 | Top mutants, coverage | 26 of 30, 14 of 20; 90% lines and branches | 28 of 30, 16 of 20; 93.99% and 91.57% | 28 of 30, 17 of 20; 93.37% and 90.93% | `signoff run --only coverage,mutants` |
 | Top hold buffers at the tree | none stated | 1,123 | 4,205 | flow log |
-| Four-state reset | no control output unknown | lane RTL, top RTL, routed lane netlist and placed top netlist pass | pass on the routed netlists | `make reset-xsim` |
-| Top sign-off, routed timing, DRC, LVS, IR drop, power | as specified | not yet on record | SIGNOFF PASS with release bars (+6.4 ps setup, +2.3 ps hold, 248.9 mW, drop 1.22% and 1.06%) | top sign-off run |
-| Flat timing, clock report, SLVT share, channels, full-netlist rate switch, top scan shift | as specified | not yet run on top-r11 | pass (release 1.1 table in `runs/release-1.1.rst`) | project reports |
+| Four-state reset | no control output unknown | lane RTL, top RTL, lane netlist and top netlist (both routed) pass | pass | `make reset-xsim` |
+| Scan shift, routed top | every chain | 18 chains, 58,853 flops (27,328 scan flops in the netlist and the followers), pass | 57,203 flops on 18 chains, pass | `make scan-shift-top` |
+| SLVT share | <= 35% | 24.26% of the block (lane 23.47%, top 32.59%) | 25.21% | `make vt-share` |
+| Channels | <= 12 um | pass (widest 11.106 um at the floorplan check) | pass | `make channels`, `make check-floorplan-top` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (top-r11, `--record`) | SIGNOFF PASS with release bars, 30 checks | top sign-off run |
+| Top setup, routed | >= 0 | +9.5 ps wide, +109.9 ps narrow and shift at SS | +6.4 ps, +110.7 ps | top sign-off run |
+| Top hold, routed | >= 0 | +1.6 ps at FF (shift), +2.7 ps (wide, narrow); +26.3 ps at SS | +2.3 ps, +5.6 ps; +18.3 ps | top sign-off run |
+| Top slew, capacitance, clocks | as specified | electrical 19 of 19 (worst slew 317.4 ps, after 7 flavour swaps), clocks 21 of 21, sdc 32 of 32 | 19 of 19, 21 of 21, 32 of 32 | top sign-off run |
+| Top DRC, LVS | clean | 258 rules on 279 windows, no violation; LVS 7 of 7 | clean | top sign-off run |
+| IR drop, top share | <= 2.25% | 1.22% VDD, 1.07% VSS with 16 um pads | 1.22%, 1.06% | top sign-off run |
+| IR drop, both levels | <= 3% | 1.74% VDD, 1.66% VSS (estimate: the two shares added) | 2.39%, 2.48% from single feed points | lane and top sign-off runs |
+| Power | none stated | 250.2 mW (workload, wide, TT), each lane 23.42 mW | 248.9 mW | top sign-off run |
+| Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,006 cells | 29,026 | top sign-off run |
+| Rate switch, full netlist | 16 clk_narrow cycles | 13.82 cycles at most over 20 switches and 30 edges, 198 reports and 189 commands checked, 17 reports across a switch, none discarded; time base 4.13 to 6.21 tu lost per switch to narrow, 1.56 to 2.81 tu to wide (bounds 4 to 7, 1 to 3) | 14.13 cycles | `make rate-switch-gl` |
+| Flat timing, all levels | >= 0 in every mode and corner | 65 of 66 limits pass; setup +9.5 ps (wide, slow); hold -0.1 ps in shift at the fast corner (one path, `scan_in[0]` into lane 0's first chain flop), a listed miss; +2.7 ps in wide and narrow | 66 of 66 | `make flat-sta` |
+| Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 503.7 ps wide, 514.1 ps narrow; 36.0 ps in a lane; 71.8 ps and 80.8 ps across the block at the slow corner | 536.8 ps, 533.1 ps; 37.2 ps; 81.0 ps and 82.1 ps | `make clock-report` |
 | CI time | about 20 minutes | 32 minutes (1,927 s) in the landing run of `706d1cd`; not yet measured for this commit | 34 minutes | `make ci` |
 The figures of release 1.1 in the last column are those of its release
 runs and reports (`runs/release-1.1.rst`).
@@ -88,7 +103,12 @@ Closed in this work:
   mend and passes after it; every other bench run still passes (lane 17
   of 17 items, top 18 of 18 items).
 - lane-r11 to GDS and SIGNOFF PASS (27 checks), with the routed lane's
-  scan shift. Sign-off's `rtl` check now passes on the lane with its
+  scan shift; top-r11 to GDS and SIGNOFF PASS (29 checks).
+- The project's reports on lane-r11 and top-r11: clock report, scan shift
+  of both levels, four-state reset of both RTLs and netlists,
+  full-netlist rate switch, SLVT share, channels and both floorplan checks
+  (the lane's with its listed utilization miss) pass; flat timing passes
+  65 of 66 limits. Sign-off's `rtl` check now passes on the lane with its
   shift-register followers, so the `tool:` row that lane-r10 needed was
   removed.
 - Lane mutant survivors 6 and 104 of the new draw fail the new cases
@@ -98,13 +118,17 @@ Closed in this work:
 
 Open:
 
-- top-r11's detailed routing, its routed timing, the flavour-swap stage,
-  its sign-off and the project's reports on it (flat timing, clock report,
-  SLVT share, channels, full-netlist rate switch, scan shift of the top,
-  four-state reset on the routed top) are not yet on record. The first pass
-  of its detailed routing took 38.5 minutes for 13,551 violations, on a
-  global route without overflow at 11.8% of the resource
+- The top's detailed routing took 104 minutes (13,551 violations after a
+  first pass of 38.5 minutes) on a global route without overflow at 11.8%
+  of the resource, as in top-r9 and top-r10; the cause has not been read
   (`runs/top-r11.rst`).
+- No release run (`signoff run --release`) has been made at either level,
+  and the hand-off views (`make handoff`) were not generated for lane-r11
+  and top-r11.
+- Flat timing fails one of its 66 limits on top-r11 with lane-r11: hold
+  -0.1 ps in shift at the fast corner on one path, from `scan_in[0]` into
+  lane 0's first chain flop, which sign-off reads through the lane's view
+  and passes. The ECO for it is still to be made (`runs/top-r11.rst`).
 - `make signoff` from a clean checkout of this commit has not been run.
 - The lane's cells fill 52.59% of its frozen core at the floorplan against
   the requirements' 52%: the scrambling logic added about 200 flops and

@@ -246,6 +246,7 @@ While ``rst_n`` is asserted, and until table initialization ends, registers of
 the pclk domain are read and written as usual, and every access that needs the
 sample domain (``COMMIT``, ``TBL_CMD``, ``CFG_UPDATE``) completes with
 PSLVERR. An access that waits for the sample domain when ``rst_n`` is asserted
-completes with PSLVERR within four pclk cycles. A table read abandoned under
-``rst_n`` leaves ``TBL_RDATA`` unchanged; after ``presetn`` ``TBL_RDATA`` reads
-0 until the next read.
+completes with PSLVERR within four pclk cycles, or, when it waits for an access
+that ``presetn`` cut, within six while the sample clock runs. A table read
+abandoned under ``rst_n`` leaves ``TBL_RDATA`` unchanged; after ``presetn``
+``TBL_RDATA`` reads 0 until the next read.

@@ -213,8 +213,24 @@ top-vt-eco:
 	    > $(TOP_BUILD)/logs/6_0_vt_eco_$$mode.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_0_vt_eco_$$mode.log; exit 1; }; \
 	  grep -A40 "Flavour swaps" $(TOP_BUILD)/logs/6_0_vt_eco_$$mode.log | grep -v "^\[" ; \
 	done
+	$(MAKE) top-lane-pin-hold-eco
 	$(TOP_FLOW) do-6_report do-gds
 	$(MAKE) top-pin-bridges
+
+# Slower flavour for the top's drivers of lane pins whose hold, as sign-off
+# reads it through the lanes' views at the fast corner, is under the margin
+# that flat timing takes from it (flow/bsd_top/lane_pin_hold_eco.tcl); part
+# of top-vt-eco, on the same database and sign-off run
+LANE_PIN_HOLD_MARGIN ?= 8
+LANE_PIN_SETUP_KEEP  ?= 40
+
+.PHONY: top-lane-pin-hold-eco
+top-lane-pin-hold-eco:
+	LANE_PIN_HOLD_MARGIN=$(LANE_PIN_HOLD_MARGIN) LANE_PIN_SETUP_KEEP=$(LANE_PIN_SETUP_KEEP) \
+	  ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SIGNOFF_DIR=$(TOP_SIGNOFF_DIR) \
+	  openroad -no_init -threads 1 -exit $(CURDIR)/flow/bsd_top/lane_pin_hold_eco.tcl \
+	  > $(TOP_BUILD)/logs/6_0_lane_pin_hold_eco.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_0_lane_pin_hold_eco.log; exit 1; }
+	grep -E "^  (swap|left)|^Lane pin hold swaps" $(TOP_BUILD)/logs/6_0_lane_pin_hold_eco.log
 
 # A lane built again behind its frozen outline: the routed top keeps its
 # database once the new abstract matches the lane master it was routed with,

@@ -62,31 +62,41 @@ top_chain() {
 }
 
 # ---- sequence -----------------------------------------------------------
-# The lane's sign-off runs beside the top's flow (8 threads), at 6 cores.
-# The top's sign-off reads the lane's verdict, and its mutant proof needs
-# most of the memory, so it runs alone.
+# The lane's sign-off runs beside the top's flow (8 threads), at 6 cores,
+# and the routed lane's scan shift after it. The top's sign-off reads the
+# lane's verdict. Flat timing and the clock report read the netlist and
+# parasitics that the top's sign-off writes first, so they start once its
+# parasitics check has ended and run beside the rest of it, as do the other
+# reports of the routed top, each group on cores of its own.
 lane_chain || { echo "failed: lane layout"; exit 1; }
 
-step signoff_lane signoff run signoff/bsd_lane.toml -j 6 $signoff_flags &
-lane_signoff=$!
+(step signoff_lane signoff run signoff/bsd_lane.toml -j 6 $signoff_flags
+ step scan-shift-lane make scan-shift-lane SCAN_CORES=9-13 SCAN_JOBS=5) &
+lane_group=$!
 top_chain
 top_status=$?
-wait "$lane_signoff"
+wait "$lane_group"
+
+# The top's sign-off log has a line for each check as it ends
+parasitics_done() {
+  grep -qE '^(PASS|FAIL|ERROR) +parasitics' "$out/signoff_top.log" 2>/dev/null
+}
 
 if [ "$top_status" -eq 0 ]; then
-  step signoff_top signoff run signoff/bsd_top.toml -j 12 $signoff_flags
+  step signoff_top signoff run signoff/bsd_top.toml -j 8 $signoff_flags &
+  top_signoff=$!
 
   # ---- own reports ------------------------------------------------------
-  # Four groups on their own cores, side by side
-  (step flat-sta make flat-sta REPORT_CORES=0-3 REPORT_THREADS=4
+  # Four groups on their own cores, side by side with the top's sign-off
+  (while ! parasitics_done && kill -0 "$top_signoff" 2>/dev/null; do sleep 20; done
+   step flat-sta make flat-sta REPORT_CORES=0-3 REPORT_THREADS=4
    step clock-report make clock-report REPORT_CORES=0-3 REPORT_THREADS=4) &
-  (step scan-shift-lane make scan-shift-lane SCAN_CORES=4-8 SCAN_JOBS=5
-   step scan-shift-top make scan-shift-top SCAN_CORES=4-8 SCAN_JOBS=5
-   step reset-xsim make reset-xsim SCAN_CORES=4-8 SCAN_JOBS=5) &
+  (step scan-shift-top make scan-shift-top SCAN_CORES=11-12 SCAN_JOBS=2
+   step reset-xsim make reset-xsim SCAN_CORES=11-12 SCAN_JOBS=2) &
   (step rate-switch-gl make rate-switch-gl SWITCH_GL_CORES=9-10) &
-  (step vt-share make vt-share REPORT_CORES=11 REPORT_THREADS=1
-   step channels make channels REPORT_CORES=11 REPORT_THREADS=1
-   step handoff make handoff HANDOFF_CORES=12-14) &
+  (step vt-share make vt-share REPORT_CORES=13 REPORT_THREADS=1
+   step channels make channels REPORT_CORES=13 REPORT_THREADS=1
+   step handoff make handoff HANDOFF_CORES=14) &
   wait
 fi
 

@@ -141,6 +141,45 @@ through the lane's own tree::
     Endpoint: u_lane0/g_probe[0].peak_center[2]$_DFFE_PP_
                                   -0.1   slack (VIOLATED)
 
-Sign-off judges that path through the lane's timing view and passes it.
-A delay on the top's side of that port (a hold buffer or a slower flavour
-of its input buffer, by ECO on the routed database) is still to be made.
+Sign-off judges that path through the lane's timing view and passes it
+(+4.6 ps). Section 5 mends it on the top's side of the port.
+
+5 Lane-pin hold step
+====================
+
+The flavour-swap stage (``make top-vt-eco``) gained a last step at commit
+``853365d``, ``flow/bsd_top/lane_pin_hold_eco.tcl``: each lane pin whose
+hold slack at FF, as the routed timing run reads it through the lane's view
+in any mode, is under 8 ps has the top's cell that drives it swapped to the
+next slower flavour, where the pin's setup keeps 40 ps. The slacks come
+from that run's timing tables, because an OpenROAD session in shift mode
+found no clock arrival at ``u_slot/record_2[5]``, the register that the
+scan ports' budgets count from, and left the scan ports untimed (arrival
+INF at ``input53/Y``). Seen failing with a missing table folder and with
+the slack rows removed from the tables.
+
+On top-r11 the routed timing run read one lane pin under 8 ps,
+``u_lane0/scan_in[0]`` at +4.6 ps in shift; the next stood at +10.8 ps
+(``u_lane1/probe_i[14]``, narrow). The step swapped ``input53``, the
+top's input buffer of ``scan_in[0]``, from ``BUFx2_ASAP7_75t_L`` to
+``BUFx2_ASAP7_75t_R``. The step ran on the database after the seven swaps
+of section 3, from the same routed timing run, so the database equals what
+the whole stage gives from the routed top; the views, GDS and pin bridges
+were then written again as the stage does.
+
+=============================================  ==============  ==============
+Figure                                         before          after
+=============================================  ==============  ==============
+Hold at u_lane0/scan_in[0], sign-off (shift)   +4.6 ps         +7.2 ps
+Flat hold, shift FF, scan_in[0] path           -0.1 ps         +2.8 ps
+Flat hold, shift FF, worst                     -0.1 ps         +1.3 ps
+Flat timing, limits passed                     65 of 66        66 of 66
+Setup at u_lane0/scan_in[0] (shift, SS)        +6,586.0 ps     +6,583.1 ps
+=============================================  ==============  ==============
+
+The worst flat hold in shift at FF is now the top's own path from
+``u_apb/staged_center[174]`` into ``u_cfg/cfg_enable[10]`` (+1.3 ps flat,
++1.6 ps in sign-off). Every other flat figure is unchanged from section 4:
+setup +9.5 ps (wide, slow) and +95.6 ps (narrow and shift, slow); hold at
+the fast corner +2.7 ps in wide and narrow; hold across a lane pin at the
+fast corner +6.9 ps (wide), +4.9 ps (narrow) and +2.8 ps (shift).

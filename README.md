@@ -16,15 +16,19 @@ and the strip between them), from the flow's final report.
 **Status.** Version 1.1 is released (design and flow of commit `34746e8`,
 release records `d140127`; this checkout carries no tags). Since then three
 functional faults have been mended, so the RTL of both levels has changed
-and both levels are being taken through the flow again: the lane (run
+and both levels have been taken through the flow again: the lane (run
 lane-r11, commit `ae90d17`'s RTL) passes `signoff run` (SIGNOFF PASS, 27
-checks); the top (run top-r11, built from synthesis against lane-r11's views, after
-its flavour-swap stage) passes `signoff run` (SIGNOFF PASS, 29 checks).
-Every project report passes on the two databases but flat timing, which
-fails one of its 66 limits by 0.1 ps. Nothing of this work is
-released. The figures below come from runs lane-r11 and top-r11, whose
-design and flow inputs are those of commit `ae90d17`, unless a row says
-otherwise.
+checks); the top (run top-r11, built from synthesis against lane-r11's
+views, after its flavour-swap stage with the lane-pin hold step of commit
+`853365d`) passes `signoff run` (SIGNOFF PASS, 29 checks), and every
+project report passes on the two databases, flat timing 66 of 66 among
+them. The design is not yet signed off by the project's rule: no
+`make signoff` from a clean checkout has run to its end on these sources
+(one started at `853365d` was stopped after its lane route had passed, 74
+minutes in, because the whole run takes about five hours). Nothing of this
+work is released. The figures below come from runs lane-r11 and top-r11,
+whose design and flow inputs are those of commit `853365d` (the lane's
+flow is unchanged since `ae90d17`), unless a row says otherwise.
 
 ## Changes since release 1.1
 
@@ -79,19 +83,20 @@ and with the release runs of version 1.1 (lane-r9, top-r9 at `34746e8`).
 | Scan shift, routed top | every chain | 18 chains, 58,853 flops (27,328 scan flops in the netlist and the followers), pass | 57,203 flops on 18 chains, pass | `make scan-shift-top` |
 | SLVT share | <= 35% | 24.26% of the block (lane 23.47%, top 32.59%) | 25.21% | `make vt-share` |
 | Channels | <= 12 um | pass (widest 11.106 um at the floorplan check) | pass | `make channels`, `make check-floorplan-top` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (top-r11, `--record`) | SIGNOFF PASS with release bars, 30 checks | top sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (top-r11 after the lane-pin hold step, `--record`) | SIGNOFF PASS with release bars, 30 checks | top sign-off run |
 | Top setup, routed | >= 0 | +9.5 ps wide, +109.9 ps narrow and shift at SS | +6.4 ps, +110.7 ps | top sign-off run |
 | Top hold, routed | >= 0 | +1.6 ps at FF (shift), +2.7 ps (wide, narrow); +26.3 ps at SS | +2.3 ps, +5.6 ps; +18.3 ps | top sign-off run |
-| Top slew, capacitance, clocks | as specified | electrical 19 of 19 (worst slew 317.4 ps, after 7 flavour swaps), clocks 21 of 21, sdc 32 of 32 | 19 of 19, 21 of 21, 32 of 32 | top sign-off run |
+| Top slew, capacitance, clocks | as specified | electrical 19 of 19 (worst slew 317.4 ps, after 7 flavour swaps for slew and 1 for lane-pin hold), clocks 21 of 21, sdc 32 of 32 | 19 of 19, 21 of 21, 32 of 32 | top sign-off run |
 | Top DRC, LVS | clean | 258 rules on 279 windows, no violation; LVS 7 of 7 | clean | top sign-off run |
 | IR drop, top share | <= 2.25% | 1.22% VDD, 1.07% VSS with 16 um pads | 1.22%, 1.06% | top sign-off run |
 | IR drop, both levels | <= 3% | 1.74% VDD, 1.66% VSS (estimate: the two shares added) | 2.39%, 2.48% from single feed points | lane and top sign-off runs |
 | Power | none stated | 250.2 mW (workload, wide, TT), each lane 23.42 mW | 248.9 mW | top sign-off run |
 | Top size (own logic) | 29,000 cells planned (requirements: 18,000) | 29,006 cells | 29,026 | top sign-off run |
 | Rate switch, full netlist | 16 clk_narrow cycles | 13.82 cycles at most over 20 switches and 30 edges, 198 reports and 189 commands checked, 17 reports across a switch, none discarded; time base 4.13 to 6.21 tu lost per switch to narrow, 1.56 to 2.81 tu to wide (bounds 4 to 7, 1 to 3) | 14.13 cycles | `make rate-switch-gl` |
-| Flat timing, all levels | >= 0 in every mode and corner | 65 of 66 limits pass; setup +9.5 ps (wide, slow); hold -0.1 ps in shift at the fast corner (one path, `scan_in[0]` into lane 0's first chain flop), a listed miss; +2.7 ps in wide and narrow | 66 of 66 | `make flat-sta` |
+| Flat timing, all levels | >= 0 in every mode and corner | 66 of 66 limits pass; setup +9.5 ps (wide, slow); hold at the fast corner +1.3 ps in shift and +2.7 ps in wide and narrow; `scan_in[0]` into lane 0 +2.8 ps after the lane-pin hold step (-0.1 ps before it) | 66 of 66 | `make flat-sta` |
 | Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 503.7 ps wide, 514.1 ps narrow; 36.0 ps in a lane; 71.8 ps and 80.8 ps across the block at the slow corner | 536.8 ps, 533.1 ps; 37.2 ps; 81.0 ps and 82.1 ps | `make clock-report` |
-| CI time | about 20 minutes | 32 minutes (1,927 s) in the landing run of `706d1cd`; not yet measured for this commit | 34 minutes | `make ci` |
+| CI time | about 20 minutes | 34 minutes (2,015 s) in the landing run of `6d9e8e0`; not yet measured for this commit | 34 minutes | `make ci` |
+| Clean rebuild | `make signoff` passes from a clean checkout | not run to its end: started at `853365d`, stopped after its lane route passed (74 minutes) | 20 of 20 steps, 6 hours 4 minutes | `make signoff` |
 The figures of release 1.1 in the last column are those of its release
 runs and reports (`runs/release-1.1.rst`).
 
@@ -103,13 +108,20 @@ Closed in this work:
   mend and passes after it; every other bench run still passes (lane 17
   of 17 items, top 18 of 18 items).
 - lane-r11 to GDS and SIGNOFF PASS (27 checks), with the routed lane's
-  scan shift; top-r11 to GDS and SIGNOFF PASS (29 checks).
-- The project's reports on lane-r11 and top-r11: clock report, scan shift
-  of both levels, four-state reset of both RTLs and netlists,
-  full-netlist rate switch, SLVT share, channels and both floorplan checks
-  (the lane's with its listed utilization miss) pass; flat timing passes
-  65 of 66 limits. Sign-off's `rtl` check now passes on the lane with its
-  shift-register followers, so the `tool:` row that lane-r10 needed was
+  scan shift; top-r11 to GDS and SIGNOFF PASS (29 checks) after the
+  lane-pin hold step.
+- Flat timing's hold miss on top-r11 (-0.1 ps in shift at the fast corner,
+  `scan_in[0]` into lane 0's first chain flop, +4.6 ps through the lane's
+  view): the flavour-swap stage now gives the top's driver of each lane
+  pin with less than 8 ps of hold through the view a slower flavour, which
+  took `input53` from LVT to RVT; the path reads +2.8 ps flat
+  (`runs/top-r11.rst`, section 5).
+- The project's reports on lane-r11 and top-r11 after that step: flat
+  timing (66 of 66), clock report, scan shift of both levels, four-state
+  reset of both RTLs and netlists, full-netlist rate switch, SLVT share,
+  channels and both floorplan checks (the lane's with its listed
+  utilization miss) pass. Sign-off's `rtl` check passes on the lane with
+  its shift-register followers, so the `tool:` row that lane-r10 needed was
   removed.
 - Lane mutant survivors 6 and 104 of the new draw fail the new cases
   `change_at_peak` and `foreign_peak` (hand-made copies of each mutant).
@@ -125,11 +137,11 @@ Open:
 - No release run (`signoff run --release`) has been made at either level,
   and the hand-off views (`make handoff`) were not generated for lane-r11
   and top-r11.
-- Flat timing fails one of its 66 limits on top-r11 with lane-r11: hold
-  -0.1 ps in shift at the fast corner on one path, from `scan_in[0]` into
-  lane 0's first chain flop, which sign-off reads through the lane's view
-  and passes. The ECO for it is still to be made (`runs/top-r11.rst`).
-- `make signoff` from a clean checkout of this commit has not been run.
+- `make signoff` from a clean checkout has not run to its end on these
+  sources, so the design is not signed off by the project's rule. The
+  top-r11 database that passes was built step by step, and its lane-pin
+  hold step was run on the database after the other seven swaps; a clean
+  run makes them in one stage from the same routed timing run.
 - The lane's cells fill 52.59% of its frozen core at the floorplan against
   the requirements' 52%: the scrambling logic added about 200 flops and
   199 um2 at synthesis, and the outline stays frozen because the locked die
@@ -181,7 +193,7 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 |---|---|
 | `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 34 minutes |
 | `make` | both levels to GDS and their hand-off views |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own reports |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own reports (6 hours 4 minutes at release 1.1; the reports now run beside the top's sign-off) |
 | `make handoff`, `handoff-lane`, `handoff-top` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and clock report in `build/handoff/` |
 | `make top-bumps` | bump feed points for the top's IR drop (`signoff/bsd_top.bumps.toml`, generated) |
 | `make lane-feeds` | the lane's feed points at the top's M6 to M7 vias (`signoff/bsd_lane.feeds.toml`, generated) |
@@ -189,7 +201,8 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 | `make lane-clock-port-eco` | buffers between the lane's raw clock pins and the mux sequencers, on the routed lane, then its final views and GDS again |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
 | `make top-pin-bridges` | extends wires that stop short of a macro pin on the routed top, then writes its netlist, SPEF and GDS again |
-| `make top-vt-eco` | flavour swaps for the last setup, slew and hold misses of the routed top, from sign-off's parasitics; then views, GDS and bridges again |
+| `make top-vt-eco` | flavour swaps for the last setup, slew and hold misses of the routed top, from sign-off's parasitics, and the lane-pin hold step; then views, GDS and bridges again |
+| `make top-lane-pin-hold-eco` | the lane-pin hold step alone: a slower flavour for the top's driver of each lane pin whose hold at FF in sign-off's routed timing run is under 8 ps (`LANE_PIN_HOLD_MARGIN`) |
 | `make top-pdn-rebuild` | the top's grid rebuilt from `pdn.tcl` on a routed database, for a change of M8 or M9 only |
 | `make lane-views` | the lane's abstract and per-corner timing views for the top |
 | `make check-floorplan`, `check-floorplan-top` | hold the placed lane and top to their floorplan and scan targets |
@@ -205,3 +218,15 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the model |
 
 The test command is `make ci`. The build folder is `build/`.
+
+## Scripts outside the build
+
+These stages are not part of `make`, `make signoff` or CI, since the
+current layouts do not need them. They stay in the tree; each script is
+unchanged since the commit named, and its last run is given:
+
+| Command | Script | Unchanged since | Last run |
+|---|---|---|---|
+| `make top-pdn-rebuild` | `flow/bsd_top/pdn_rebuild.tcl` | `74655a6` | on top-r8, recorded at `3b2c6cd` (`runs/top-r8.rst`) |
+| `make top-lane-refresh` | `flow/bsd_top/lane_abstract_check.py` | `7efad8e` | on top-r8 with lane-r9, recorded at `3cbd76c` (`runs/lane-r9.rst`) |
+`make top-eco`, `make lane-eco` | `flow/common/eco.tcl`, `mk/eco.mk` | commit `5fb8116`, on copies of top-r7 and lane-r8 |

@@ -120,3 +120,24 @@ them and pass for k = 1, 4, 6, 9, 13 and 18, so the drawn tap is likely
 among those six. Survivors 3 and 100 are lane-r9's (unreachable, record
 ``lane-r9.rst``). Survivor 20 (tap address bit 0 at S = 5) reads the next
 sample of the same symbol, which no case separates.
+
+5 Clean rebuild, stopped after the lane
+=======================================
+
+A ``make signoff`` from a clean checkout of ``853365d`` (build folder
+empty, 8 threads as in lane-r11) passed its lane route in 4,455 s, beside
+other runs, and was then stopped, since the whole run would not have ended
+in the time left. Its synthesis, floorplan and placement databases equal
+lane-r11's (the flow's database hash after detailed placement,
+``4d0758d0beecb23fff58``, is the same). The tree stage differs: its last
+detailed placement mirrored 13,745 instances against lane-r11's 13,746,
+with the same wire length before and after to 0.1 um, so the global route
+differs by 6 vias (337,670 against 337,664) and the detailed route is not
+the same database. The rebuilt lane was then taken through
+``make lane-final`` and ``make lane-clock-port-eco`` and read by
+``signoff run --only parasitics,slack,electrical`` (own output folder):
+all three pass, with setup +14.1 ps and hold +5.5 ps as in lane-r11
+(0.014136 ns and 0.005503 ns), and the routed wire length is lane-r11's
+148,550 um. No other check ran on the rebuilt lane. So a rebuild can
+differ from the runs built step by step in small ways from the tree on;
+its figures have to be read from its own sign-off.

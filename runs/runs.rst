@@ -306,6 +306,15 @@ are not applicable before global routing.
      - 0
      - 0 (13,551 after the first pass)
      - 4,489.5 (cells)
+   * - top-r11, lane-pin hold step
+     - top-r11's routed database; the lane-pin hold step of the flavour-swap stage (``853365d``) swapped ``input53`` from LVT to RVT
+     - GDS, full sign-off (PASS), flat timing 66 of 66
+     - +9.5 (wide, sign-off)
+     - 0
+     - +1.6 (shift, FF, sign-off); +1.3 flat
+     - 0
+     - 0
+     - 4,489.5 (cells)
 
 2 Records
 =========
@@ -351,7 +360,7 @@ are not applicable before global routing.
 * ``lane-r11.rst``: the lane with the report mode of the peak and the pilot
   products descrambled, and its sign-off.
 * ``top-r11.rst``: the top with APB answers owned by their transfer,
-  against lane-r11.
+  against lane-r11, and its lane-pin hold step (section 5).
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in

@@ -183,3 +183,11 @@ The worst flat hold in shift at FF is now the top's own path from
 setup +9.5 ps (wide, slow) and +95.6 ps (narrow and shift, slow); hold at
 the fast corner +2.7 ps in wide and narrow; hold across a lane pin at the
 fast corner +6.9 ps (wide), +4.9 ps (narrow) and +2.8 ps (shift).
+
+The top's sign-off (``signoff run signoff/bsd_top.toml --record -j 10``)
+on the database after the step ended in SIGNOFF PASS with 29 checks
+(56 minutes), with the figures of section 3, so ``runs/signoff.csv`` did
+not change. The lane's sign-off was run again on lane-r11 with the same
+sources (``--record -j 12``): SIGNOFF PASS, 27 checks, the figures of
+lane-r11's run. The project reports of section 4 ran again on the new
+database and pass, flat timing 66 of 66.

@@ -9,9 +9,11 @@ take. It is implemented in ASAP7 at 1.125 GHz as eight hardened probe lanes
 
 ![Routed top](runs/img/bsd_top_final.png)
 
-The picture is the routed top of run top-r9 as released in version 1.1
+The picture is the routed top of run top-r11 after its lane-pin hold step
 (eight lanes in two rows, shown as their abstracts under the top's grid,
-and the strip between them), from the flow's final report.
+and the strip between them), the flow's final report
+`reports/final_routing.webp.png` scaled by
+`convert FILE -resize 670x550 -colors 256 PNG8:runs/img/bsd_top_final.png`.
 
 **Status.** Version 1.1 is released (design and flow of commit `34746e8`,
 release records `d140127`; this checkout carries no tags). Since then three
@@ -141,7 +143,12 @@ Open:
   sources, so the design is not signed off by the project's rule. The
   top-r11 database that passes was built step by step, and its lane-pin
   hold step was run on the database after the other seven swaps; a clean
-  run makes them in one stage from the same routed timing run.
+  run makes them in one stage from the same routed timing run. The
+  stopped run's lane equals lane-r11 through placement and differs from
+  the tree stage on by one mirrored cell, with lane-r11's setup and hold
+  (`runs/lane-r11.rst`, section 5), so a rebuild is not bit-identical and
+  the top's thin hold margins (+1.6 ps in sign-off, +1.3 ps flat) have to
+  be read again on it.
 - The lane's cells fill 52.59% of its frozen core at the floorplan against
   the requirements' 52%: the scrambling logic added about 200 flops and
   199 um2 at synthesis, and the outline stays frozen because the locked die

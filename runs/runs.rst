@@ -315,6 +315,15 @@ are not applicable before global routing.
      - 0
      - 0
      - 4,489.5 (cells)
+   * - rebuild-r11
+     - ``make signoff`` from a clean checkout of ``d4a682e``: lane-r11 and top-r11 rebuilt (top byte for byte, lane with one mirrored cell)
+     - GDS, full sign-off at both levels (PASS), every project report (20 of 20 steps)
+     - +9.5 (wide, sign-off)
+     - 0
+     - +1.6 (shift, FF, sign-off); +1.3 flat
+     - 0
+     - 0 (13,551 after the first pass)
+     - 4,489.5 (cells)
 
 2 Records
 =========
@@ -361,6 +370,8 @@ are not applicable before global routing.
   products descrambled, and its sign-off.
 * ``top-r11.rst``: the top with APB answers owned by their transfer,
   against lane-r11, and its lane-pin hold step (section 5).
+* ``rebuild-r11.rst``: one ``make signoff`` from a clean checkout that
+  rebuilds lane-r11 and top-r11, with its steps and figures.
 
 The rate-switch figure of the top bench went from 16.8 to 13.1 clk_narrow
 cycles between commits ``852aec3`` and ``8af262f``; the cause and fix are in
@@ -369,5 +380,6 @@ same settings and gave the same worst slack as lane-r2; its narrow-mode and
 hold figures were not read.
 
 ``signoff.csv`` holds the figures of the last sign-off runs made with
-``--record`` (lane-r11 and top-r11); signoff writes it. The figures of top-r8,
+``--record`` (lane-r11 and top-r11, written again unchanged by the clean
+rebuild); signoff writes it. The figures of top-r8,
 released in version 1.0, are in ``release-r9.rst``.

@@ -18,19 +18,21 @@ and the strip between them), the flow's final report
 **Status.** Version 1.1 is released (design and flow of commit `34746e8`,
 release records `d140127`; this checkout carries no tags). Since then three
 functional faults have been mended, so the RTL of both levels has changed
-and both levels have been taken through the flow again: the lane (run
-lane-r11, commit `ae90d17`'s RTL) passes `signoff run` (SIGNOFF PASS, 27
-checks); the top (run top-r11, built from synthesis against lane-r11's
-views, after its flavour-swap stage with the lane-pin hold step of commit
-`853365d`) passes `signoff run` (SIGNOFF PASS, 29 checks), and every
-project report passes on the two databases, flat timing 66 of 66 among
-them. The design is not yet signed off by the project's rule: no
-`make signoff` from a clean checkout has run to its end on these sources
-(one started at `853365d` was stopped after its lane route had passed, 74
-minutes in, because the whole run takes about five hours). Nothing of this
-work is released. The figures below come from runs lane-r11 and top-r11,
-whose design and flow inputs are those of commit `853365d` (the lane's
-flow is unchanged since `ae90d17`), unless a row says otherwise.
+and both levels have been taken through the flow again: the lane as run
+lane-r11 (commit `ae90d17`'s RTL) and the top as run top-r11 (built from
+synthesis against lane-r11's views, with the lane-pin hold step of commit
+`853365d` in its flavour-swap stage). One `make signoff` from a clean
+checkout of `d4a682e` rebuilt both levels and passed every step ("20
+passed, 0 failed", `runs/rebuild-r11.rst`): the lane and the top end in
+SIGNOFF PASS, and every project report passes, flat timing 66 of 66 among
+them. The design of these sources is therefore signed off by the project's
+rule. Nothing of this work is released: no `signoff run --release` has
+been made. The figures below come from that clean run, whose sign-off
+figures and report summaries equal those of the stage-by-stage runs
+lane-r11 and top-r11 (design and flow inputs of `853365d`; the lane's flow
+is unchanged since `ae90d17`); the floorplan checks, which `make signoff`
+does not run, come from lane-r11 and top-r11, and a row says so where
+another run gives its figure.
 
 ## Changes since release 1.1
 
@@ -63,12 +65,13 @@ flow is unchanged since `ae90d17`), unless a row says otherwise.
 
 ## Targets and results
 
-The table compares the specification's targets with lane-r11 and top-r11
-and with the release runs of version 1.1 (lane-r9, top-r9 at `34746e8`).
+The table compares the specification's targets with the clean `make
+signoff` run of `d4a682e` (lane-r11 and top-r11 rebuilt) and with the
+release runs of version 1.1 (lane-r9, top-r9 at `34746e8`).
 
 | Target | Limit | This work | Release 1.1 | Source |
 |---|---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lane-r11, `--record`) | SIGNOFF PASS with release bars | lane sign-off run |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks and `lock` not applicable in the clean checkout (`--record`); 27 checks with the lock compared (lane-r11) | SIGNOFF PASS with release bars | lane sign-off run |
 | Lane setup / hold, routed | >= 0 | +14.1 ps (SS) / +5.5 ps (FF) | +9.7 ps / +2.6 ps | lane sign-off run |
 | Lane DRC, LVS | clean | 258 rules, no violation; LVS 7 of 7 | clean | lane sign-off run |
 | IR drop, lane share | <= 0.75% | 0.52% VDD, 0.59% VSS | 0.61%, 0.57% | lane sign-off run |
@@ -85,7 +88,7 @@ and with the release runs of version 1.1 (lane-r9, top-r9 at `34746e8`).
 | Scan shift, routed top | every chain | 18 chains, 58,853 flops (27,328 scan flops in the netlist and the followers), pass | 57,203 flops on 18 chains, pass | `make scan-shift-top` |
 | SLVT share | <= 35% | 24.26% of the block (lane 23.47%, top 32.59%) | 25.21% | `make vt-share` |
 | Channels | <= 12 um | pass (widest 11.106 um at the floorplan check) | pass | `make channels`, `make check-floorplan-top` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (top-r11 after the lane-pin hold step, `--record`) | SIGNOFF PASS with release bars, 30 checks | top sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks and `lock` not applicable in the clean checkout (`--record`); 29 checks with the lock compared (top-r11 after the lane-pin hold step) | SIGNOFF PASS with release bars, 30 checks | top sign-off run |
 | Top setup, routed | >= 0 | +9.5 ps wide, +109.9 ps narrow and shift at SS | +6.4 ps, +110.7 ps | top sign-off run |
 | Top hold, routed | >= 0 | +1.6 ps at FF (shift), +2.7 ps (wide, narrow); +26.3 ps at SS | +2.3 ps, +5.6 ps; +18.3 ps | top sign-off run |
 | Top slew, capacitance, clocks | as specified | electrical 19 of 19 (worst slew 317.4 ps, after 7 flavour swaps for slew and 1 for lane-pin hold), clocks 21 of 21, sdc 32 of 32 | 19 of 19, 21 of 21, 32 of 32 | top sign-off run |
@@ -97,8 +100,8 @@ and with the release runs of version 1.1 (lane-r9, top-r9 at `34746e8`).
 | Rate switch, full netlist | 16 clk_narrow cycles | 13.82 cycles at most over 20 switches and 30 edges, 198 reports and 189 commands checked, 17 reports across a switch, none discarded; time base 4.13 to 6.21 tu lost per switch to narrow, 1.56 to 2.81 tu to wide (bounds 4 to 7, 1 to 3) | 14.13 cycles | `make rate-switch-gl` |
 | Flat timing, all levels | >= 0 in every mode and corner | 66 of 66 limits pass; setup +9.5 ps (wide, slow); hold at the fast corner +1.3 ps in shift and +2.7 ps in wide and narrow; `scan_in[0]` into lane 0 +2.8 ps after the lane-pin hold step (-0.1 ps before it) | 66 of 66 | `make flat-sta` |
 | Insertion delay, skew | 600 ps; 80 ps in a lane, 100 ps across | 503.7 ps wide, 514.1 ps narrow; 36.0 ps in a lane; 71.8 ps and 80.8 ps across the block at the slow corner | 536.8 ps, 533.1 ps; 37.2 ps; 81.0 ps and 82.1 ps | `make clock-report` |
-| CI time | about 20 minutes | 34 minutes (2,015 s) in the landing run of `6d9e8e0`; not yet measured for this commit | 34 minutes | `make ci` |
-| Clean rebuild | `make signoff` passes from a clean checkout | not run to its end: started at `853365d`, stopped after its lane route passed (74 minutes) | 20 of 20 steps, 6 hours 4 minutes | `make signoff` |
+| CI time | about 20 minutes | 42 minutes (2,509 s) in the landing run of `d4a682e`, over the target | 34 minutes | `make ci` |
+| Clean rebuild | `make signoff` passes from a clean checkout | 20 of 20 steps at `d4a682e`, 5 hours 10 minutes | 20 of 20 steps, 6 hours 4 minutes | `make signoff` |
 The figures of release 1.1 in the last column are those of its release
 runs and reports (`runs/release-1.1.rst`).
 
@@ -125,6 +128,13 @@ Closed in this work:
   utilization miss) pass. Sign-off's `rtl` check passes on the lane with
   its shift-register followers, so the `tool:` row that lane-r10 needed was
   removed.
+- One `make signoff` from a clean checkout of `d4a682e`: 20 of 20 steps
+  pass (`runs/rebuild-r11.rst`). The rebuilt top equals top-r11 after its
+  lane-pin hold step byte for byte in its final database and netlist; the
+  rebuilt lane differs from lane-r11 by one mirrored cell from the tree
+  stage on, with the same netlist, abstract and timing views (up to the
+  order of arcs), and both levels' sign-off figures and the flat-timing
+  and report summaries are the same as before.
 - Lane mutant survivors 6 and 104 of the new draw fail the new cases
   `change_at_peak` and `foreign_peak` (hand-made copies of each mutant).
 - The document items of the probe level, the rate-switch times and the
@@ -132,23 +142,13 @@ Closed in this work:
 
 Open:
 
-- The top's detailed routing took 104 minutes (13,551 violations after a
-  first pass of 38.5 minutes) on a global route without overflow at 11.8%
+- The top's detailed routing took 104 minutes in top-r11 and 102 in the
+  clean run (13,551 violations after a first pass of 38.5 minutes) on a global route without overflow at 11.8%
   of the resource, as in top-r9 and top-r10; the cause has not been read
   (`runs/top-r11.rst`).
-- No release run (`signoff run --release`) has been made at either level,
-  and the hand-off views (`make handoff`) were not generated for lane-r11
-  and top-r11.
-- `make signoff` from a clean checkout has not run to its end on these
-  sources, so the design is not signed off by the project's rule. The
-  top-r11 database that passes was built step by step, and its lane-pin
-  hold step was run on the database after the other seven swaps; a clean
-  run makes them in one stage from the same routed timing run. The
-  stopped run's lane equals lane-r11 through placement and differs from
-  the tree stage on by one mirrored cell, with lane-r11's setup and hold
-  (`runs/lane-r11.rst`, section 5), so a rebuild is not bit-identical and
-  the top's thin hold margins (+1.6 ps in sign-off, +1.3 ps flat) have to
-  be read again on it.
+- No release run (`signoff run --release`) has been made at either level.
+  The hand-off views were written by the clean run's `handoff` step into
+  its build folder only; none is released.
 - The lane's cells fill 52.59% of its frozen core at the floorplan against
   the requirements' 52%: the scrambling logic added about 200 flops and
   199 um2 at synthesis, and the outline stays frozen because the locked die
@@ -198,9 +198,9 @@ the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 34 minutes |
+| `make ci` | the checks run at every landing (`.ci/run` calls it), side by side, about 42 minutes |
 | `make` | both levels to GDS and their hand-off views |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own reports (6 hours 4 minutes at release 1.1; the reports now run beside the top's sign-off) |
+| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own reports (5 hours 10 minutes at `d4a682e`, the reports beside the top's sign-off) |
 | `make handoff`, `handoff-lane`, `handoff-top` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and clock report in `build/handoff/` |
 | `make top-bumps` | bump feed points for the top's IR drop (`signoff/bsd_top.bumps.toml`, generated) |
 | `make lane-feeds` | the lane's feed points at the top's M6 to M7 vias (`signoff/bsd_lane.feeds.toml`, generated) |
@@ -236,4 +236,4 @@ unchanged since the commit named, and its last run is given:
 |---|---|---|---|
 | `make top-pdn-rebuild` | `flow/bsd_top/pdn_rebuild.tcl` | `74655a6` | on top-r8, recorded at `3b2c6cd` (`runs/top-r8.rst`) |
 | `make top-lane-refresh` | `flow/bsd_top/lane_abstract_check.py` | `7efad8e` | on top-r8 with lane-r9, recorded at `3cbd76c` (`runs/lane-r9.rst`) |
-`make top-eco`, `make lane-eco` | `flow/common/eco.tcl`, `mk/eco.mk` | commit `5fb8116`, on copies of top-r7 and lane-r8 |
+| `make top-eco`, `make lane-eco` | `flow/common/eco.tcl`, `mk/eco.mk` | `5fb8116` | on copies of top-r7 and lane-r8, recorded at `5fb8116` |
